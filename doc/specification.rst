@@ -1,0 +1,555 @@
+=======================================================
+CCK coherence signature checker: design specification
+=======================================================
+
+1 The design
+============
+
+The coherence signature checker (CCK) watches one quadrant of the server
+processor's validation silicon: eight cores (agents 0 to 7) and four LLC home
+slices (slices 0 to 3). Four checkers sit on the die, one per quadrant. Every
+cycle each home slice presents one store commit and one load return on the
+west edge, so up to eight events enter per cycle. Every event leaves the east
+edge as a 4-bit verdict exactly 13 cycles later. There is no backpressure, so
+every stage accepts one event per slot per cycle.
+
+Stores from the watched cores carry 64-bit signature words that name the
+writer and its sequence number. A load return carries the signature word that
+the line held. The checker keeps, for each agent, the newest sequence it has
+seen from each writer, and for each tracked line the version order of the
+writers' last stores. A load that returns a value older than one its agent has
+already observed is flagged STALE, within the detection limits of section 8.
+
+The checker is one clock domain, clk, at 1.0 GHz. It is built as three levels:
+the top, cck_top, with one ingress partition and four check banks.
+
+2 Levels, instances and memories
+================================
+
+The partitions are hardened once and instantiated at the top without
+parameter overrides. The bank abstract serves all four placements, unmirrored.
+
+.. table:: Levels and instances
+
+   ===========  ============  =======================  ===================================
+   Level        Module        Instances                Memories
+   ===========  ============  =======================  ===================================
+   top          cck_top       the chip's quadrant      none
+   ingress      cck_ingress   u_ingress                4 x fakeram_256x64 (cck_trace_ram)
+   bank         cck_bank      u_bank0 (north) to       4 x fakeregfile_128x64
+                              u_bank3 (south)          (cck_vector_ram) each
+   ===========  ============  =======================  ===================================
+
+The sizing parameter is BANK_LINES, the number of tracked lines per bank,
+declared once in the package cck_pkg. Its accepted range is 64 to 128. The
+value in use is given in section 16 with the cell counts that set it.
+
+Every memory sits behind a wrapper that keeps the macro's own port names
+inside it. cck_trace_ram wraps the single-port fakeram_256x64. cck_vector_ram
+wraps fakeregfile_128x64 (one read port, one write port with a bit mask).
+Each wrapper gates the macro's clock pins with its access through
+cck_clock_gate, which instantiates ICGx1_ASAP7_75t_R with its test enable on
+scan_en.
+
+3 Events and the signature word
+===============================
+
+3.1 Event streams
+-----------------
+
+Each slice s drives a store stream and a load stream. A stream carries in one
+cycle a valid bit, a 2-bit type, a 3-bit agent, a 34-bit line address and a
+64-bit data word. The streams share one 16-bit timestamp. Port names and bit
+positions are in the interface description, section 2.
+
+.. table:: Event types
+
+   =====  ============  ====================================================
+   Code   Name          Legal on
+   =====  ============  ====================================================
+   0      data          every stream
+   1      config write  the store stream of slice 0 only
+   2      config read   the store stream of slice 0 only
+   3      reserved      none
+   =====  ============  ====================================================
+
+An event of an illegal type gets the verdict TYPE.
+
+3.2 Slots
+---------
+
+The eight events of one cycle are numbered by slot. Slots 0 to 3 are the
+stores of slices 0 to 3 and slots 4 to 7 the loads of slices 0 to 3. The
+verdicts leave in this order on out_verdict, slot 0 in bits 3 to 0.
+
+3.3 Signature word
+------------------
+
+.. table:: Signature word
+
+   ========  =========  ===============================================
+   Bits      Field      Meaning
+   ========  =========  ===============================================
+   63:61     writer     agent that committed the store
+   60:47     sequence   the writer's 14-bit store sequence
+   46:16     address    line address bits 30 to 0
+   15:0      crc        CRC-16 of bits 63 to 16
+   ========  =========  ===============================================
+
+The CRC is CRC-16/CCITT with polynomial 0x1021 and seed 0xFFFF, computed over
+bits 63 to 16 taken from bit 63 down, with no reflection and no final XOR.
+
+3.4 Lines, slices and the window
+--------------------------------
+
+Lines interleave over the slices by line address bits 1 and 0, so a line's
+home slice is line[1:0]. A bank indexes its lines by line[8:2]. The window
+base register (WINDOW) holds line[33:9] of a 512-line block (32 KB). A line
+is tracked when line[33:9] equals the window base and its index line[8:2] is
+below BANK_LINES. The tracked window is therefore 4 x BANK_LINES lines of
+64 B, 32 KB at BANK_LINES = 128.
+
+4 Verdicts
+==========
+
+4.1 Codes
+---------
+
+.. table:: Verdict codes
+
+   =====  ==========  ======  ================================================
+   Code   Name        Error   Meaning
+   =====  ==========  ======  ================================================
+   0      NONE        no      empty slot, or checking disabled
+   1      PASS        no      the event is consistent
+   2      UNTRACKED   no      data event outside the window
+   3      CONFIG      no      legal configuration packet
+   4      CRC         yes     the signature word fails its CRC
+   5      TYPE        yes     reserved type, or a configuration type on a
+                              stream other than slice 0's stores
+   6      ADDRESS     yes     word address bits differ from line[30:0], or
+                              line[1:0] differs from the slice
+   7      WRITER      yes     store whose word's writer is not its agent
+   8      SEQUENCE    yes     store not newer than its writer's newest
+   9      STALE       yes     load returns a value older than one its agent
+                              has observed
+   10     UNWRITTEN   yes     load returns a value that the line never held
+                              from that writer
+   =====  ==========  ======  ================================================
+
+Codes 11 to 15 are never produced. A verdict is an error when its code is 4
+or more.
+
+4.2 Priority
+------------
+
+An event gets the first verdict that applies, in this order:
+
+1. NONE, for an empty slot, or for a data event while CTRL.enable is 0.
+2. TYPE.
+3. CONFIG, for a legal configuration packet. No other check applies to it.
+4. CRC.
+5. ADDRESS.
+6. UNTRACKED.
+7. For a store: WRITER, then SEQUENCE, else PASS.
+8. For a load: UNWRITTEN, then STALE, else PASS (section 6).
+
+4.3 What each verdict updates
+-----------------------------
+
+The table below is the only source of side effects. "Seen table" means the
+seen-table update of section 5.3, which is still subject to its own
+conditions. "Vector" means the line's version counter, field and valid and
+epoch bits in the bank.
+
+.. table:: Updates by verdict
+
+   ===========  =====  ==========  ======  =====
+   Verdict      Kind   Seen table  Vector  Trace
+   ===========  =====  ==========  ======  =====
+   NONE         any    no          no      no
+   CONFIG       store  no          no      no
+   TYPE         any    no          no      no
+   CRC          store  no          no      yes
+   CRC          load   no          no      n/a
+   ADDRESS      store  yes         no      yes
+   ADDRESS      load   yes         no      n/a
+   UNTRACKED    store  yes         no      yes
+   UNTRACKED    load   yes         no      n/a
+   WRITER       store  no          no      yes
+   SEQUENCE     store  no (1)      yes     yes
+   PASS         store  yes         yes     yes
+   PASS, STALE  load   yes         no      n/a
+   UNWRITTEN
+   ===========  =====  ==========  ======  =====
+
+(1) A SEQUENCE store is never newer than the diagonal, so it cannot change it.
+
+Every data-type store that is enabled is written to its slice's trace,
+whatever its verdict, CRC included, so the store that froze the trace is in
+it. TYPE events and configuration packets are not written.
+
+5 Ingress function
+==================
+
+5.1 Checks
+----------
+
+The ingress registers all eight streams at the west pins and then, for each
+event, checks the type, the CRC of a data word, its address (word bits 46 to
+16 against line[30:0], and line[1:0] against the slice), the window, and for a
+store the writer (word bits 63 to 61 against the agent). Configuration packets
+are passed to the top.
+
+5.2 Seen table and diagonal
+---------------------------
+
+The seen table holds, for each agent a and writer w, a valid bit and a 14-bit
+sequence seen[a][w]. The diagonal entry seen[w][w] is writer w's own newest
+store sequence, called diag[w]. Sequences are 14 bits and wrap. Every
+sequence is judged by its distance behind the writer's diagonal:
+
+    dist(w, s) = (diag[w] - s) mod 2^14
+
+A sequence s is *newer* than s' (both of writer w) when dist(w, s) <
+dist(w, s'). Distances of 2^13 or more lie beyond the horizon (rule O6).
+
+5.3 Updates
+-----------
+
+The seen table takes up to eight updates per cycle.
+
+Stores write only the diagonal. An enabled data store with good CRC, a legal
+type and no WRITER error, of writer w = agent and sequence s:
+
+* is accepted when diag[w] is invalid (the writer's first store after reset),
+  and sets diag[w] = s, valid;
+* is accepted when (s - diag[w]) mod 2^14 lies in 1 to 2^13 - 1, and sets
+  diag[w] = s;
+* gets SEQUENCE otherwise, including s equal to diag[w], and changes nothing.
+
+Stores of one writer on several slices in one cycle are each judged against
+the diagonal of earlier cycles, not against each other. The newest accepted
+one sets the diagonal. The diagonal of cycle t, diag_t, is the diagonal after
+the stores of cycle t.
+
+Loads write only entries off the diagonal. An enabled data load with good CRC
+and a legal type, by agent a, returning a word of writer w and sequence s,
+updates seen[a][w] when all of these hold:
+
+* w differs from a;
+* diag_t[w] is valid;
+* (diag_t[w] - s) mod 2^14 is below 2^13.
+
+The entry then takes s if it was invalid or if s is newer than it, judged
+against diag_t. Where several loads of one cycle hit one entry, the newest
+sequence wins.
+
+After the updates of cycle t, every valid off-diagonal entry seen[a][w] with
+(diag_t[w] - seen[a][w]) mod 2^14 of 2^13 or more is cleared.
+
+5.4 Row and diagonal sent with each load
+----------------------------------------
+
+A load of cycle t by agent a is sent to its bank with:
+
+* its agent's row, seen[a][0..7], as it stands after every update of cycles
+  before t and none of cycle t (rule O2). An entry whose distance behind
+  diag_t is 2^13 or more is sent as invalid. The row's own entry seen[a][a]
+  is not used by the bank;
+* the diagonal diag_t, which includes the stores of cycle t.
+
+5.5 Trace
+---------
+
+Each slice has a 256-entry trace of its store words in one fakeram_256x64,
+written circularly. Slice s's write pointer starts at 0 after reset and
+advances by one, modulo 256, with every write. Section 10 gives the freeze
+and read-out.
+
+6 Bank function
+===============
+
+6.1 State
+---------
+
+Each bank serves the slice of its number. For each of its BANK_LINES lines it
+holds, in flops, a 14-bit version counter C and, for each writer x, a valid
+bit V[x] and an epoch bit E[x]. In its four vector RAMs it holds, for each
+line and writer x, a 28-bit field F[x] of a 14-bit sequence and a 14-bit
+version. Writer x's field lies in RAM x/2, bits 27 to 0 for even x and bits
+55 to 28 for odd x. Bits 63 to 56 of each RAM word are not used. Reset clears
+C, V and E. The RAM contents are never cleared, and a field is only read
+where its V bit is set.
+
+6.2 Stores
+----------
+
+A store whose verdict updates the vector (PASS or SEQUENCE), of writer w and
+sequence s, on line index i:
+
+1. increments C[i] by one, modulo 2^14;
+2. writes F[w] = {s, C[i] after the increment} with the RAM's bit mask;
+3. sets V[w] and sets E[w] to bit 13 of the new counter;
+4. when bit 13 of the counter changes with this increment, clears V[x] for
+   every other writer x whose E[x] equals the new bit 13.
+
+Step 4 removes every field two epochs old, so no valid field is 2^14 or more
+versions behind its line's counter, and its age (C - version) mod 2^14 is
+exact. Back-to-back stores to one line advance its counter every cycle.
+
+6.3 Loads
+---------
+
+A load whose ingress verdict is still open is judged in the bank. Let the load
+be by agent a, of line index i, returning writer w and sequence s, with row R
+and diagonal D. The load sees the line's state after every store of earlier
+cycles and after the store of its own slice in its own cycle (rule O1).
+
+A writer x is *marked* (its field counts as seen by agent a) when V[x] is set
+and either x = a, or R[x] is valid and
+
+    (D[x] - F[x].sequence) mod 2^14  >=  (D[x] - R[x]) mod 2^14
+
+that is, the field's sequence is not newer than the one agent a has seen from
+x. The age of a valid field is (C - F[x].version) mod 2^14; a smaller age is a
+newer version.
+
+The verdict is:
+
+* UNWRITTEN when V[w] is clear, or when s is newer than F[w].sequence;
+* when s equals F[w].sequence, STALE if some marked x has an age smaller than
+  F[w]'s, else PASS;
+* when s is older than F[w].sequence, STALE if w is marked or some marked
+  x other than w has an age at most F[w]'s, else PASS.
+
+"Newer" and "older" here use the distance behind D[w] of section 5.2.
+
+7 Ordering rules
+================
+
+The rules below decide every collision. Section 5 of the interface
+description lists each collision with its outcome.
+
+.. table:: Ordering rules
+
+   ====  ======================================================================
+   Rule  Statement
+   ====  ======================================================================
+   O1    Within one slice, events are ordered by cycle, and in one cycle the
+         store precedes the load.
+   O2    A load of cycle t is checked against its agent's row with every
+         update of cycles before t and none of cycle t, against the diagonal
+         with the stores of cycle t, and its own agent's field of the line
+         always counts as seen.
+   O3    Stores to one line come from its one home slice, and each that
+         updates the vector advances the line's version by exactly one,
+         back to back included.
+   O4    A configuration write takes effect for events that enter 14 or more
+         cycles after the packet. Events that enter earlier see the old value.
+   O5    Lines interleave by line[1:0], and a bank indexes its lines by
+         line[8:2]. An event whose line[1:0] differs from its slice gets
+         ADDRESS in the ingress and updates no bank.
+   O6    Sequences and versions are exact within a horizon of 2^13 stores of a
+         writer and 2^13 stores to a line. Beyond it see section 8.
+   ====  ======================================================================
+
+8 Detection limits
+==================
+
+The checker keeps, per line, only the last store of each writer. The cases
+below are outside what it can judge, and their verdicts are as stated.
+
+.. table:: Detection limits
+
+   ====  ======================================================================
+   Case  Outcome
+   ====  ======================================================================
+   L1    A load returns writer w's older word after w has stored to the line
+         again, and the agent has seen neither w's newer store nor a store of
+         a version at least as new (example: writer 1 sequence 10 at version
+         1, agent 0 at version 2, writer 1 sequence 11 at version 3; agent
+         0's load of writer 1 sequence 10). The word cannot be dated against
+         the agent's own store, and the verdict is PASS.
+   L2    A sequence that lags its writer's diagonal by 2^13 or more. A seen
+         entry or load update so far behind is dropped. A bank field whose
+         sequence is so far behind is compared by the same modulo arithmetic,
+         and its verdict is not specified.
+   L3    A line that receives 2^14 or more stores while one writer's field
+         stays valid cannot occur (section 6.2, step 4).
+   L4    Stores of one writer on several slices in one cycle are not
+         compared with each other (section 5.3).
+   ====  ======================================================================
+
+9 Configuration
+===============
+
+Configuration packets travel in band on slice 0's store stream. A packet is a
+store event of type config write or config read. Its data word holds the
+register address in bits 55 to 48 and the write data in bits 47 to 0. The
+other fields of the event are ignored, and the packet's own verdict is
+CONFIG. The registers are listed in the interface description, section 3.
+
+A write changes the register when the packet reaches the merge stage of the
+top. Events that enter 14 or more cycles after the packet see the new window
+and enable (rule O4). A read returns its data on out_cfg_data in the same
+cycle as the packet's verdict, with out_cfg_valid set. A read returns the
+register as it stands after every packet of earlier cycles, and, for the
+error record, after the verdicts of every event of earlier cycles.
+
+10 Trace freeze and read-out
+============================
+
+The four traces freeze together at the first error verdict after reset or
+after a clear. Let the first erroring event enter in cycle n. Stores that
+enter in cycle n + 13 or later are not written (F = 13); stores that enter
+before cycle n + 13 are written as usual. Several errors before the freeze
+takes effect change nothing.
+
+A clear (CTRL bit 1 written with 1) drops the held first-error record and
+unfreezes. The clear acts at the packet's merge stage, before the verdicts of
+its own cycle, so an error in the packet's own cycle becomes the new held
+record and freezes the trace again. Stores that enter 13 or more cycles after
+the clear packet are written again. The write pointers are not moved by a
+clear, so each trace continues from where it stopped.
+
+A config read of TRACE_DATA names the slice in write data bits 9 to 8 and the
+entry in bits 7 to 0. It returns the entry when the trace is frozen for the
+stores that enter in the packet's own cycle, and the trace status word
+otherwise. TRACE_STATUS always returns the status word. The status word
+holds the frozen bit and the four write pointers as they stand after every
+store that entered before the packet's cycle.
+
+11 Error record
+===============
+
+Every cycle the top picks the lowest erroring slot among the eight verdicts
+and drives its record on out_err_record with out_err_valid set. With no error
+in the cycle both are zero. The first error after reset or after a clear is
+also held, readable through ERROR_LOW and ERROR_HIGH, until the next clear.
+
+.. table:: Error record
+
+   =========  ==========  ============================================
+   Bits       Field       Meaning
+   =========  ==========  ============================================
+   123:121    slot        slot of section 3.2
+   120:117    verdict     the error verdict
+   116:114    agent       the event's agent
+   113:80     line        the event's line address
+   79:16      data        the event's data word
+   15:0       timestamp   ev_timestamp in the cycle the event entered
+   =========  ==========  ============================================
+
+A STALE or UNWRITTEN load passed its CRC and ADDRESS checks, so its word is
+rebuilt at the top from its writer, sequence and line address with a fresh
+CRC. Every other error's record is carried from the ingress.
+
+12 Reset
+========
+
+rst_n is synchronous and active low. It is registered once in the top, and
+the registered copy is registered again inside each partition and inside the
+top's own logic, so every level enters and leaves reset on the same edge.
+
+Let rst_n be sampled low at rising edge r. Every flop with a reset is cleared
+at edge r + 2. Let rst_n be sampled high again at edge q (after being low at
+edge q - 1). The west input flops accept the first event at edge q + 2, and
+an event sampled at edge q + 1 or earlier is dropped. No event is accepted
+while any stage behind the west flops is in reset. A reset of one cycle
+(rst_n low at edge r only) clears every pipeline stage on the same edge, so no
+verdict, error record or trace write of an event from before the reset comes
+out after it.
+
+Reset clears the seen table, the version counters, the valid and epoch bits,
+the write pointers, the frozen state, the held error record and the
+registers. After reset CTRL.enable is 1 and WINDOW is 0. The vector and trace
+RAMs are not cleared.
+
+13 Pipeline and latency
+=======================
+
+The latency is 13 cycles. An event sampled on the west pins at rising edge n
+has its verdict on out_verdict from just after edge n + 12 until edge n + 13,
+where the trace buffer samples it. Every partition port is registered on both
+sides. Edge numbers below count from the west flops, E1 = n.
+
+.. table:: Pipeline
+
+   =====  =======  ========================================================
+   Edge   Level    Work up to this edge
+   =====  =======  ========================================================
+   E1     ingress  west input flops
+   E2     ingress  CRC, window, type, address and writer checks
+   E3     ingress  seen-table update, diagonal and row select
+   E4     ingress  station in the middle of the strip
+   E5     ingress  output flops in each bank's band
+   E6     bank     input flops
+   E7     bank     version counter read-modify-write, vector read address
+   E8     bank     vector read data and bypass of stores in flight
+   E9     bank     distances, sequence compares and field ages
+   E10    bank     age compares side by side, verdict
+   E11    bank     output flops
+   E12    top      input flops
+   E13    top      merge, error record, east output flops
+   =====  =======  ========================================================
+
+The ingress may split the seen-table work of E3 over E3 and E4 with
+forwarding, as long as rule O2 holds. Verdicts decided in the ingress travel
+with their event through the bank, so every verdict has the same latency.
+
+14 Clocking, reset distribution, scan and modes
+===============================================
+
+14.1 Clock
+----------
+
+There is one clock, clk, entering on the south edge. It runs at 1.0 GHz in
+mode func and at 100 MHz in mode shift. There is no asynchronous domain and
+no divided clock. The top's clock trunk rises from the south pin along the
+vertical channel between the ingress and the banks, where each partition's
+clock pin sits. Each partition builds its own tree, and the top's tree
+balances its own flops against each partition's insertion delay, so that the
+skew across the hierarchy stays within 100 ps in flat timing.
+
+Clock gates are ICGx1_ASAP7_75t_R cells behind cck_clock_gate. Their test
+enable is scan_en, so every gate passes the clock in mode shift. Each macro
+clock pin is gated by its access, because the macros' clock energy dominates
+the power (section 17).
+
+14.2 Scan
+---------
+
+Every flop is a scan flop (SDFHx1, whose QN output makes each chain invert).
+Each partition has eight chains, stitched by location, with a lockup latch
+(DLLx1) at each chain's end. The top's own logic has eight more. Top chain i
+runs from scan_in[i] through the ingress, bank 3, bank 2, bank 1 and bank 0,
+then the top's own segment, to scan_out[i]. The partitions' scan ports are
+declared in their RTL, with scan_out tied low until the flow stitches the
+chains.
+
+14.3 Modes
+----------
+
+The modes are below. Scan I/O is timed at 40% of the shift period.
+
+.. table:: Modes
+
+   =====  =======  =========  ============================================
+   Mode   scan_en  Period     Timed paths
+   =====  =======  =========  ============================================
+   func   0        1.0 ns     every functional path, port budgets
+   shift  1        10.0 ns    scan chains, scan_in and scan_out at 4.0 ns
+   =====  =======  =========  ============================================
+
+14.4 Timing targets
+-------------------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+on cells and nets, 10% on the macros (which have a typical view only), 30 ps
+setup and 8 ps hold uncertainty. The top's west inputs have 350 ps of input
+delay, because the home slices abut, and its east outputs 500 ps of output
+delay, because the trace buffer sits across the quadrant. Every top port is
+driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF. RVT is the first
+threshold flavour (flops and clock tree), then LVT. SLVT is held to at most
+25% of the cells.

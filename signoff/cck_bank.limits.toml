@@ -1,0 +1,27 @@
+# cck_bank: check bank partition, one abstract for all four instances
+
+kind  = "block"
+kit   = "asap7"
+cells = 40000
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 0.75
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
