@@ -253,8 +253,8 @@ one seen-table entry, one trace RAM or one register.
    C1   store and load of one slice and line in one  The store acts first (O1). The load sees the
         cycle                                        new counter, field and valid bits.
    C2   stores to one line in consecutive cycles     Each advances the counter by one (O3).
-   C3   a load of cycle t and a store of its line    The load sees every earlier store; the bank
-        in cycle t - 1 or t - 2                      bypasses the RAM write still in flight.
+   C3   a load of cycle t and a store of its line    The load sees both stores; the bank bypasses
+        in cycle t or t - 1                          the RAM writes still in flight.
    C4   a writer's store on slice s1 and a load of   diag_t includes the store; the row does not
         its word on slice s2 in cycle t              hold updates of cycle t (O2).
    C5   stores of one writer on several slices in    Each is judged against the diagonal of earlier

@@ -317,7 +317,9 @@ newer version.
 
 The verdict is:
 
-* UNWRITTEN when V[w] is clear, or when s is newer than F[w].sequence;
+* UNWRITTEN when V[w] is clear, when (D[w] - s) mod 2^14 is 2^13 or more
+  (a sequence beyond the horizon, or ahead of the writer's newest store), or
+  when s is newer than F[w].sequence;
 * when s equals F[w].sequence, STALE if some marked x has an age smaller than
   F[w]'s, else PASS;
 * when s is older than F[w].sequence, STALE if w is marked or some marked
@@ -365,16 +367,30 @@ below are outside what it can judge, and their verdicts are as stated.
    ====  ======================================================================
    Case  Outcome
    ====  ======================================================================
-   L1    A load returns writer w's older word after w has stored to the line
-         again, and the agent has seen neither w's newer store nor a store of
-         a version at least as new (example: writer 1 sequence 10 at version
-         1, agent 0 at version 2, writer 1 sequence 11 at version 3; agent
-         0's load of writer 1 sequence 10). The word cannot be dated against
-         the agent's own store, and the verdict is PASS.
+   L1    The bank keeps only each writer's last store to the line, so a load
+         is dated against those stores alone. A stale read gets PASS when no
+         marked field is newer than the returned word or, for a word older
+         than its writer's last store, when no marked field is at least as
+         new as that store. This covers: (a) writer w's older word read after
+         w stored again, when the agent has seen only its own older store
+         (writer 1 sequence 10 at version 1, agent 0 at version 2, writer 1
+         sequence 11 at version 3, then agent 0's load of writer 1 sequence
+         10); (b) the agent saw one of w's intermediate stores but not the
+         last (writer 0 stores sequences 1 and 2, agent 1 reads 2, writer 0
+         stores 3, agent 1 reads 1); (c) the agent saw a version that has
+         since been overwritten (writer 0 sequence 1 at version 1, writer 1
+         sequence 1 at version 2, agent 0 reads writer 1's word, writer 1
+         stores sequence 2 at version 3, agent 0 reads writer 0 sequence 1);
+         (d) a word that the line never held, whose sequence is older than
+         its writer's last store to the line (writer 0 stores line 0 with
+         sequence 1 and line 1 with sequence 2, agent 1 reads line 1 and
+         gets writer 0 sequence 1).
    L2    A sequence that lags its writer's diagonal by 2^13 or more. A seen
-         entry or load update so far behind is dropped. A bank field whose
-         sequence is so far behind is compared by the same modulo arithmetic,
-         and its verdict is not specified.
+         entry or load update so far behind is dropped, and a load that
+         returns such a sequence, or one ahead of the diagonal, gets
+         UNWRITTEN. A bank field whose sequence lags so far is compared by
+         the same modulo arithmetic, and the marks it gives are not
+         specified.
    L3    A line that receives 2^14 or more stores while one writer's field
          stays valid cannot occur (section 6.2, step 4).
    L4    Stores of one writer on several slices in one cycle are not
