@@ -126,7 +126,9 @@ register is ignored.
                                   while frozen, else the trace status word
    =======  ============  ======  ==========================================================
 
-ERROR_LOW and ERROR_HIGH read zero while no record is held.
+A CTRL write with bit 1 set also writes bit 0, so a clear keeps checking
+enabled only when bit 0 is 1. ERROR_LOW and ERROR_HIGH read zero while no
+record is held.
 
 3.3 Trace status word
 ---------------------

@@ -143,7 +143,9 @@ or more.
 4.2 Priority
 ------------
 
-An event gets the first verdict that applies, in this order:
+CTRL.enable gates data events only. Configuration packets and events of an
+illegal type are judged while checking is disabled. An event gets the first
+verdict that applies, in this order:
 
 1. NONE, for an empty slot, or for a data event while CTRL.enable is 0.
 2. TYPE.
@@ -219,8 +221,8 @@ dist(w, s'). Distances of 2^13 or more lie beyond the horizon (rule O6).
 
 The seen table takes up to eight updates per cycle.
 
-Stores write only the diagonal. An enabled data store with good CRC, a legal
-type and no WRITER error, of writer w = agent and sequence s:
+Stores write only the diagonal. An enabled data store with good CRC and a
+legal type whose word's writer w equals its agent, of sequence s:
 
 * is accepted when diag[w] is invalid (the writer's first store after reset),
   and sets diag[w] = s, valid;
@@ -230,7 +232,8 @@ type and no WRITER error, of writer w = agent and sequence s:
 
 Stores of one writer on several slices in one cycle are each judged against
 the diagonal of earlier cycles, not against each other. The newest accepted
-one sets the diagonal. The diagonal of cycle t, diag_t, is the diagonal after
+one sets the diagonal, where s' is newer than s when (s' - s) mod 2^14 lies in
+1 to 2^13 - 1, and equal sequences go to the lower slot. The diagonal of cycle t, diag_t, is the diagonal after
 the stores of cycle t.
 
 Loads write only entries off the diagonal. An enabled data load with good CRC
@@ -429,7 +432,9 @@ record and freezes the trace again. Stores that enter 13 or more cycles after
 the clear packet are written again. The write pointers are not moved by a
 clear, so each trace continues from where it stopped.
 
-A config read of TRACE_DATA names the slice in write data bits 9 to 8 and the
+The trace RAMs are never cleared, so a read of an entry that was not written
+since power-up returns the RAM's power-up contents. A config read of
+TRACE_DATA names the slice in write data bits 9 to 8 and the
 entry in bits 7 to 0. It returns the entry when the trace is frozen for the
 stores that enter in the packet's own cycle, and the trace status word
 otherwise. TRACE_STATUS always returns the status word. The status word
@@ -476,6 +481,10 @@ while any stage behind the west flops is in reset. A reset of one cycle
 (rst_n low at edge r only) clears every pipeline stage on the same edge, so no
 verdict, error record or trace write of an event from before the reset comes
 out after it.
+
+Whether a store sampled in the 13 edges up to edge r reaches its trace is not
+specified, since a freeze or its release may still be in flight, so the
+entries that such stores would take are not compared after a reset.
 
 Reset clears the seen table, the version counters, the valid and epoch bits,
 the write pointers, the frozen state, the held error record and the

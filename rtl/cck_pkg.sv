@@ -5,11 +5,12 @@
 package cck_pkg;
 
   // Sizing
-  // A build at another size sets CCK_BANK_LINES (64 to 128)
+  // 81 tracked lines per bank come nearest the planned 20,000 bank cells at
+  // the first synthesis. A build at another size sets CCK_BANK_LINES (64 to 128).
 `ifdef CCK_BANK_LINES
   localparam int BANK_LINES = `CCK_BANK_LINES;
 `else
-  localparam int BANK_LINES = 128;
+  localparam int BANK_LINES = 81;
 `endif
   localparam int SLICES     = 4;
   localparam int AGENTS     = 8;

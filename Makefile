@@ -1,0 +1,79 @@
+# ============================================================================
+# Makefile : checker bench, models, flow, views and sign-off
+# ============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 8
+export TMPDIR := /tmp
+
+LEVELS := cck_bank cck_ingress cck_top
+
+.PHONY: all ci deps lock function early
+all: ci
+
+include flow/flow.mk
+include tb/bench.mk
+include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Packages that the bench, the models and the pictures need
+# ----------------------------------------------------------------------------
+DEBIAN_PACKAGES := rumur
+
+deps:
+	@missing=""; \
+	for package in $(DEBIAN_PACKAGES); do \
+	    dpkg -s $$package >/dev/null 2>&1 || missing="$$missing $$package"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	    apt-get update -qq && apt-get install -y -qq $$missing; \
+	fi
+	@for tool in signoff yosys openroad verilator iverilog; do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run at every landing
+# ----------------------------------------------------------------------------
+SIGNOFF_OUT := build/signoff-ci
+
+lock:
+	signoff lock
+
+function: $(foreach level,$(LEVELS),function-$(level))
+
+function-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench \
+	    --out $(SIGNOFF_OUT)/$*.function
+
+mutants-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only mutants \
+	    --out $(SIGNOFF_OUT)/$*.mutants
+
+# Constraints and taps before routing: the bank on its placed database, the
+# other levels on their synthesized netlists
+early: early-cck_bank early-cck_ingress early-cck_top
+
+early-cck_bank: build/flow/cck_bank/place.odb
+	signoff run signoff/cck_bank.toml -j $(THREADS) --early $< \
+	    --out $(SIGNOFF_OUT)/cck_bank.early
+
+early-cck_ingress: build/flow/cck_ingress/synth.v
+	signoff run signoff/cck_ingress.toml -j $(THREADS) --early $< \
+	    --out $(SIGNOFF_OUT)/cck_ingress.early
+
+early-cck_top: build/flow/cck_top/synth.v
+	signoff run signoff/cck_top.toml -j $(THREADS) --early $< \
+	    --out $(SIGNOFF_OUT)/cck_top.early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: deps function mutants-cck_top cck_bank-place check-floorplan-cck_bank early
+
+# ----------------------------------------------------------------------------
+# Bench at the smallest accepted size
+# ----------------------------------------------------------------------------
+.PHONY: bench-64
+bench-64:
+	$(MAKE) bench BENCH_DIR=build/tb64 BENCH_FLAGS=+define+CCK_BANK_LINES=64

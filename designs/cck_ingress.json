@@ -1,0 +1,71 @@
+{
+  "top": "cck_ingress",
+  "files": [
+    "rtl/cck_pkg.sv",
+    "rtl/cck_clock_gate.sv",
+    "rtl/cck_trace_ram.sv",
+    "rtl/cck_ingress_check.sv",
+    "rtl/cck_ingress_seen.sv",
+    "rtl/cck_ingress_trace.sv",
+    "rtl/cck_ingress.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cck_tb",
+    "files": [
+      "rtl/cck_vector_ram.sv",
+      "rtl/cck_bank_lines.sv",
+      "rtl/cck_bank_judge.sv",
+      "rtl/cck_bank.sv",
+      "rtl/cck_top_control.sv",
+      "rtl/cck_top_record.sv",
+      "rtl/cck_top.sv",
+      "model/cck_model_pkg.sv",
+      "tb/cck_tb_pkg.sv",
+      "tb/cck_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_ingress",
+    "plusargs": [
+      "+test=workload",
+      "+test=review",
+      "+test=reset",
+      "+test=config",
+      "+test=trace",
+      "+test=storm",
+      "+test=wrap",
+      "+test=window"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cck_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/cck_ingress.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
