@@ -69,7 +69,25 @@ early-cck_top: build/flow/cck_top/synth.v
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: deps function mutants-cck_top cck_bank-place check-floorplan-cck_bank early
+# Each step runs even when an earlier one failed, and the last line counts
+# them for the CI runner.
+CI_STEPS := function-cck_bank function-cck_ingress function-cck_top \
+            mutants-cck_top cck_bank-place check-floorplan-cck_bank \
+            early-cck_bank early-cck_ingress early-cck_top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "ci: step $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Bench at the smallest accepted size

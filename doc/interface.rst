@@ -173,7 +173,8 @@ to u_bank<b>. All outputs leave flops, and all inputs enter flops.
    bk_st_writer     12     out   store writer
    bk_st_seq        56     out   store sequence
    bk_st_index      28     out   store line index, line[8:2]
-   bk_ld_verdict    16     out   load verdict so far; PASS means the bank judges it
+   bk_ld_verdict    12     out   load verdict so far, 3 bits a bank (codes 0 to 6);
+                                 PASS means the bank judges it
    bk_ld_agent      12     out   load agent
    bk_ld_tag        100    out   load line[33:9]
    bk_ld_index      28     out   load line index, line[8:2]
@@ -222,7 +223,7 @@ after the ingress's output flops, and outputs go to the top.
    in_st_writer    3      in    store writer
    in_st_seq       14     in    store sequence
    in_st_index     7      in    store line index
-   in_ld_verdict   4      in    load verdict so far
+   in_ld_verdict   3      in    load verdict so far (codes 0 to 6)
    in_ld_agent     3      in    load agent
    in_ld_tag       25     in    load line[33:9]
    in_ld_index     7      in    load line index

@@ -578,3 +578,160 @@ delay, because the trace buffer sits across the quadrant. Every top port is
 driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF. RVT is the first
 threshold flavour (flops and clock tree), then LVT. SLVT is held to at most
 25% of the cells.
+
+15 Partition port budgets
+=========================
+
+Every partition port is registered on both sides, so a budget holds only a
+flop's clock-to-output, the top-level wire and the receiving flop's setup.
+The figures below are for SS and count from the mean clock arrival at the
+partition's registers. The clock-to-output of an SDFHx1 (RVT, 2.5 fF) is
+90 ps and its setup 48 ps, and a lockup latch (DLLx1) adds 70 ps after the
+falling edge. Wire delays were read on the placed top, except the scan links
+between partitions, which are taken as buffered (150 ps). Every minimum
+budget is 0 ps, so hold is met at the port flops themselves.
+
+.. table:: Input and output budgets (ps)
+
+   ==========  ==============  ============  ============================================
+   Partition   Ports           Max           Derivation
+   ==========  ==============  ============  ============================================
+   ingress     ev_*            351           top input delay 350, wire 1
+   ingress     bk_* (out)      49            wire 1, bank input setup 48
+   ingress     tp_* (out)      278           middle channel to the strip 230, setup 48
+   ingress     ig_*            346           top flop 90, middle channel 256
+   ingress     rst_n           626           top reset flop 194, reset tree 432
+   ingress     scan_in         401 / 4001    top scan input at 40% (func / shift), wire 1
+   ingress     scan_out (out)  198           wire to bank 3, buffered, 150; setup 48
+   bank        in_*            91            ingress flop 90, wire 1
+   bank        vd_* (out)      49            wire 1, setup 48
+   bank        rst_n           626           top reset flop 194, reset tree 432
+   bank        scan_in         720 / 5220    half period, lockup latch 70, wire 150
+   bank        scan_out (out)  198           bank 0 to the strip, buffered, 150; setup 48
+   ==========  ==============  ============  ============================================
+
+The reset tree of 432 ps is the figure before timing repair and leaves
+room for it. Each level's constraints carry these figures, and flat timing
+across both levels is to hold every boundary path to them.
+
+16 Floorplan and sizes
+======================
+
+16.1 Sizes from the first synthesis
+-----------------------------------
+
+The first synthesis at BANK_LINES = 128 gave 27,390 bank cells, against the
+planned 20,000. Each tracked line costs about 156 cells (17,397 cells at 64
+lines), and BANK_LINES = 81 comes nearest the plan at 19,955 cells, so the
+window holds 4 x 81 lines of 64 B (20,736 B). The ingress came to about
+32,400 cells, against a planned 25,000, and the top's own logic to about
+4,900, against 9,000. The planned sizes are corrected to those figures, so
+the checker holds about 117,000 cells and 20 macros. The runs that gave each
+figure are listed in the run records.
+
+.. table:: Planned cells by level
+
+   =====================  ========  ===========
+   Level                  Planned   First synthesis
+   =====================  ========  ===========
+   bank (each of four)    20,000    19,955
+   ingress                32,000    32,350
+   top, own logic         5,000     4,917
+   =====================  ========  ===========
+
+16.2 Outlines
+-------------
+
+The outlines follow the data flow from west to east. Partition origins sit on
+multiples of 0.432 um in x and 0.192 um in y, so their M4 to M6 tracks line up
+with the top's.
+
+.. table:: Outlines
+
+   ===========  ================  ===============  =========================================
+   Block        Size (um)         Utilization      Place
+   ===========  ================  ===============  =========================================
+   top die      311.6 x 212.0     not set          1.47 to 1
+   ingress      78.6 x 203.9      54% at start     full-height west strip, 2.2 um in
+   bank         199.6 x 44.9      52% at start     four stacked, bank 0 north, 8.064 um apart
+   top logic    15.1 x 212.0      not set          east strip, 8.064 um east of the banks
+   ===========  ================  ===============  =========================================
+
+The ingress is cut into four slice bands, each level with its bank. Its trace
+RAMs stand in a column at its west edge, one in each band, mirrored so that
+their pins face east to the logic, and the west pins cross over them on M6.
+The seen table sits in the middle of the strip, and each band's output flops
+sit at the east edge in front of its bank. The bank's four macros form a row
+at its east end, flush with its south edge, unmirrored so that their pins
+face west to the logic, with 5.1 um in front of each for pins and hold
+buffers. All the bank's logic lies west of them, and the east pins cross over
+the row on M6. The west edge of a bank takes its 316 inputs on M4 and M6,
+and its east edge 60 outputs.
+
+The clock pin of each partition faces the vertical channel between the
+ingress and the banks, where the top's clock trunk rises from the south pin.
+A bank's scan_in is on its south edge and its scan_out on its north edge. The
+ingress sends its configuration, error and timestamp buses to the top through
+the middle channel between bank 1 and bank 2.
+
+16.3 Layers
+-----------
+
+Partitions route signals on M2 to M6, with power straps on M5 and M6 and
+block power pins on M6. The macros' M4 supply pins are reached from M5. The
+top routes signals up to M7, with M7 straps joining the partitions' M6 pins
+and an M8 and M9 mesh fed at bump points on M9.
+
+17 Power and IR drop
+====================
+
+The budget counts each macro's Liberty clock energy, 1.345 pJ on each edge of
+every clock pin, plus 1.5 mW for each fakeregfile_128x64 and 2 mW for each
+fakeram_256x64. Ungated, a register file would draw about 7 mW and a trace RAM
+about 5 mW, 132 mW for the 20 macros. Each macro clock pin is therefore gated
+by its access. Under the sustained workload every bank reads its four
+register files each cycle but writes only the one that holds the storing
+writer's field, and each trace RAM is written every cycle, so the macros draw
+about 97 mW. With about 60 mW of logic and clock, the checker draws about
+160 mW on 0.066 mm2, 2.4 W/mm2. These are estimates from a typical-only
+macro view and have not yet been measured on the layout.
+
+Static IR drop is shared as 0.75% of the supply inside each partition and
+2.25% in the top, because the drops of the levels add. At 0.7 V the top's
+share is 15.75 mV for a current of about 230 mA. An M8 and M9 mesh with one
+source point on each bump was seen to drop 1.3% at 1.6 W/mm2 with each rail's
+bumps 50 um apart, when the points lie on the straps under a 16 um pad. The
+drop grows with the current density and with the square of the pitch, so at
+2.4 W/mm2 a 50 um pitch gives about 2.0% and a 40 um pitch about 1.3%. Each
+rail's bumps are therefore placed 40 um apart, with source points under a
+16 um pad, on M9 straps of 1.6 um, M8 straps of 1.6 um and M7 straps of
+0.544 um. These figures are estimates until the top's drop is run.
+
+18 Verification
+===============
+
+The reference model, the testbench and the two Murphi models were written
+from this specification by engineers other than the RTL's authors. The
+model keeps sequences and versions as unbounded integers, so a fault in the
+modulo arithmetic shows as a mismatch. The bench checks every verdict, error
+record and read at the fixed latency. Its runs are below.
+
+.. table:: Bench runs
+
+   ==============  ============================================================
+   Run             Contents
+   ==============  ============================================================
+   test=workload   all eight streams valid every cycle with collisions; gives
+                   the throughput and latency figures and the power activity
+   test=review     directed cases of the review findings and limit L1
+   test=reset      reset alone in traffic, a one-cycle reset, the first
+                   accepted cycle
+   test=config     register writes and reads, K on both sides, enable
+   test=trace      freeze with full, half and no traffic, read-out, clear
+   test=storm      every slot erroring, verdict priority
+   test=wrap       sequence wrap and epoch change of the version counter
+   test=window     window edges at BANK_LINES - 1 and BANK_LINES
+   ==============  ============================================================
+
+The same bench runs at BANK_LINES = 64 (make bench-64). The Murphi models are
+described in the document on protocol models, and are run by make model.

@@ -15,7 +15,7 @@ module cck_bank
   input  logic [AGENT_W-1:0]       in_st_writer,
   input  logic [SEQ_W-1:0]         in_st_seq,
   input  logic [INDEX_W-1:0]       in_st_index,
-  input  logic [3:0]               in_ld_verdict,
+  input  logic [2:0]               in_ld_verdict,
   input  logic [AGENT_W-1:0]       in_ld_agent,
   input  logic [TAG_W-1:0]         in_ld_tag,
   input  logic [INDEX_W-1:0]       in_ld_index,
@@ -73,7 +73,7 @@ module cck_bank
       load_verdict_e6  <= V_NONE;
     end else begin
       store_verdict_e6 <= in_st_verdict;
-      load_verdict_e6  <= in_ld_verdict;
+      load_verdict_e6  <= {1'b0, in_ld_verdict};
     end
   end
 

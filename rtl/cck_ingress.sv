@@ -29,7 +29,7 @@ module cck_ingress
   output logic [3*SLICES-1:0]       bk_st_writer,
   output logic [SEQ_W*SLICES-1:0]   bk_st_seq,
   output logic [INDEX_W*SLICES-1:0] bk_st_index,
-  output logic [4*SLICES-1:0]       bk_ld_verdict,
+  output logic [3*SLICES-1:0]       bk_ld_verdict,
   output logic [3*SLICES-1:0]       bk_ld_agent,
   output logic [TAG_W*SLICES-1:0]   bk_ld_tag,
   output logic [INDEX_W*SLICES-1:0] bk_ld_index,
@@ -462,6 +462,14 @@ module cck_ingress
   // E5: output flops, one set in each bank's band
   // ==========================================================================
 
+  // Load verdicts from the ingress never exceed ADDRESS, so three bits of
+  // each carry them to its bank
+  logic [3*SLICES-1:0] ld_code_e4;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_load_code
+    assign ld_code_e4[3*s +: 3] = ld_verdict_e4[s][2:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bk_st_verdict <= '0;
@@ -471,7 +479,7 @@ module cck_ingress
     end
     else begin
       bk_st_verdict <= st_verdict_e4;
-      bk_ld_verdict <= ld_verdict_e4;
+      bk_ld_verdict <= ld_code_e4;
       tp_cfg_valid  <= config_e4;
       tp_err_valid  <= error_e4;
     end

@@ -58,7 +58,7 @@ module cck_top
   logic [3*SLICES-1:0]       bk_st_writer;
   logic [SEQ_W*SLICES-1:0]   bk_st_seq;
   logic [INDEX_W*SLICES-1:0] bk_st_index;
-  logic [4*SLICES-1:0]       bk_ld_verdict;
+  logic [3*SLICES-1:0]       bk_ld_verdict;
   logic [3*SLICES-1:0]       bk_ld_agent;
   logic [TAG_W*SLICES-1:0]   bk_ld_tag;
   logic [INDEX_W*SLICES-1:0] bk_ld_index;
@@ -152,7 +152,7 @@ module cck_top
     .in_st_writer  (bk_st_writer[3*AGENT_W+:AGENT_W]),
     .in_st_seq     (bk_st_seq[3*SEQ_W+:SEQ_W]),
     .in_st_index   (bk_st_index[3*INDEX_W+:INDEX_W]),
-    .in_ld_verdict (bk_ld_verdict[3*4+:4]),
+    .in_ld_verdict (bk_ld_verdict[3*3+:3]),
     .in_ld_agent   (bk_ld_agent[3*AGENT_W+:AGENT_W]),
     .in_ld_tag     (bk_ld_tag[3*TAG_W+:TAG_W]),
     .in_ld_index   (bk_ld_index[3*INDEX_W+:INDEX_W]),
@@ -178,7 +178,7 @@ module cck_top
     .in_st_writer  (bk_st_writer[2*AGENT_W+:AGENT_W]),
     .in_st_seq     (bk_st_seq[2*SEQ_W+:SEQ_W]),
     .in_st_index   (bk_st_index[2*INDEX_W+:INDEX_W]),
-    .in_ld_verdict (bk_ld_verdict[2*4+:4]),
+    .in_ld_verdict (bk_ld_verdict[2*3+:3]),
     .in_ld_agent   (bk_ld_agent[2*AGENT_W+:AGENT_W]),
     .in_ld_tag     (bk_ld_tag[2*TAG_W+:TAG_W]),
     .in_ld_index   (bk_ld_index[2*INDEX_W+:INDEX_W]),
@@ -204,7 +204,7 @@ module cck_top
     .in_st_writer  (bk_st_writer[1*AGENT_W+:AGENT_W]),
     .in_st_seq     (bk_st_seq[1*SEQ_W+:SEQ_W]),
     .in_st_index   (bk_st_index[1*INDEX_W+:INDEX_W]),
-    .in_ld_verdict (bk_ld_verdict[1*4+:4]),
+    .in_ld_verdict (bk_ld_verdict[1*3+:3]),
     .in_ld_agent   (bk_ld_agent[1*AGENT_W+:AGENT_W]),
     .in_ld_tag     (bk_ld_tag[1*TAG_W+:TAG_W]),
     .in_ld_index   (bk_ld_index[1*INDEX_W+:INDEX_W]),
@@ -230,7 +230,7 @@ module cck_top
     .in_st_writer  (bk_st_writer[0*AGENT_W+:AGENT_W]),
     .in_st_seq     (bk_st_seq[0*SEQ_W+:SEQ_W]),
     .in_st_index   (bk_st_index[0*INDEX_W+:INDEX_W]),
-    .in_ld_verdict (bk_ld_verdict[0*4+:4]),
+    .in_ld_verdict (bk_ld_verdict[0*3+:3]),
     .in_ld_agent   (bk_ld_agent[0*AGENT_W+:AGENT_W]),
     .in_ld_tag     (bk_ld_tag[0*TAG_W+:TAG_W]),
     .in_ld_index   (bk_ld_index[0*INDEX_W+:INDEX_W]),

@@ -10,6 +10,55 @@ synth = "build/flow/cck_ingress/synth.v"
 odb   = "build/flow/cck_ingress/final.odb"
 gds   = "build/flow/cck_ingress/final.gds"
 
+# ----------------------------------------------------------------------------
+# Port budgets of the specification (section 15), in ns at SS
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name   = "clk"
+driver = "BUFx4f_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "ev_*"
+input_ns = [0.0, 0.351]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "bk_*"
+output_ns = [0.0, 0.049]
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "tp_*"
+output_ns = [0.0, 0.278]
+load_ff   = 4.0
+
+[[timing.port]]
+name     = "ig_*"
+input_ns = [0.0, 0.346]
+driver   = "SDFHx1_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.626]
+driver   = "SDFHx1_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.401]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 4.001]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.198]
+load_ff   = 4.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cck_ingress.func.sdc"]

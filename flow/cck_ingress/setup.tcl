@@ -1,0 +1,87 @@
+# ============================================================================
+# setup.tcl : cck_ingress settings by flow stage
+# ============================================================================
+
+set design     cck_ingress
+set partitions {}
+set macros     {fakeram_256x64}
+set extra_layer_resistance {}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set blackboxes      {}
+set synth_period_ps 1000
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set die_area        [list 0 0 $ingress_width $ingress_height]
+set core_area       [list 0.432 1.080 [expr {$ingress_width - 0.432}] [expr {$ingress_height - 0.864}]]
+set memory_halo     1.0
+set scan_chains     8
+set routing_layers  {M2 M6}
+
+# Band of slice s, level with bank s, in the ingress's own coordinates
+proc band_y {slice} {
+    expr {[bank_y $slice] - $::ingress_y}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.62
+set scan_row_rise   2.7
+set scan_lockup     1
+set scan_direction  loop
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+set utilisation_range {50 58}
+set macro_count       4
+set macro_orientation {fakeram_256x64 MY}
+set keepout_halo      [expr {$memory_halo - 0.1}]
+set supply_pin_layer  M6
+set pin_rules {
+    ev_*      west  {M6}
+    bk_*      east  {M4 M6}
+    tp_*      east  {M4 M6}
+    ig_*      east  {M4 M6}
+    clk       east  {M4}
+    rst_n     east  {M6}
+    scan_en   east  {M6}
+    scan_in*  south {M5}
+    scan_out* south {M5}
+}
+
+# Trace RAMs in a column at the west edge, one in each slice band; each
+# band's bank pins level with that bank's
+proc level_checks {macros} {
+    set core [[ord::get_db_block] getCoreArea]
+    set west 0.0
+    set outside {}
+    foreach inst [lsort [lmap inst $macros { $inst getName }]] slice {0 1 2 3} {
+        set box [[[ord::get_db_block] findInst $inst] getBBox]
+        set west [expr {max($west, [um [expr {[$box xMin] - [$core xMin]}]])}]
+        if {[um [$box yMin]] < [band_y $slice] || [um [$box yMax]] > [band_y $slice] + $::bank_height} {
+            lappend outside $inst
+        }
+    }
+    check rams_west_column [expr {$west < 0.01}] [format "%.3f um from the core's west edge at most" $west]
+    check rams_in_bands [expr {[llength $outside] == 0}] "[llength $outside] outside their band"
+
+    set off 0
+    set slots [pin_slots 316 {*}$::bank_input_span {M4 M6} $::bank_input_gap]
+    foreach slice {0 1 2 3} {
+        foreach name [bus_bits $::bank_input_buses] slot $slots {
+            regexp {^in_(\w+)\[(\d+)\]$} $name -> field bit
+            set width [dict get $::bank_input_buses in_$field]
+            set bterm [[ord::get_db_block] findBTerm "bk_$field\[[expr {$slice * $width + $bit}]\]"]
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {abs($y - [band_y $slice] - [lindex $slot 1]) > 1.0} { incr off }
+        }
+    }
+    check bank_pins_level [expr {$off == 0}] "$off bank pins more than 1 um off their bank's pin"
+}

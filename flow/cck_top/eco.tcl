@@ -1,0 +1,26 @@
+# ============================================================================
+# eco.tcl : cck_top resizing and timing repair after placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $flow_dir/lib/eco.tcl
+source $flow_dir/lib/report.tcl
+
+load_stage stitched
+read_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair, then setup
+# ----------------------------------------------------------------------------
+repair_design
+detailed_placement
+repair_setup
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage place

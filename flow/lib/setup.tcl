@@ -1,0 +1,69 @@
+# ============================================================================
+# setup.tcl : OpenROAD session start for one level
+# ============================================================================
+
+set flow_dir $::env(FLOW_DIR)
+set level    $::env(LEVEL)
+set out_dir  $::env(OUT_DIR)
+
+source $flow_dir/lib/kit.tcl
+source $flow_dir/lib/plan.tcl
+source $flow_dir/$level/setup.tcl
+
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+read_lef $tech_lef
+foreach file $cell_lefs {
+    read_lef $file
+}
+foreach macro $macros {
+    read_lef $lef_dir/$macro.lef
+}
+foreach partition $partitions {
+    read_lef $::env(BUILD_DIR)/$partition/$partition.lef
+}
+
+# ----------------------------------------------------------------------------
+# Timing views at the slow corner
+# ----------------------------------------------------------------------------
+# Standard cells first, so that the SDC is read in their units (ps, fF)
+foreach file [kit_liberty SS] {
+    read_liberty $file
+}
+foreach file [kit_macro_liberty $macros] {
+    read_liberty $file
+}
+foreach partition $partitions {
+    read_liberty $::env(BUILD_DIR)/$partition/${partition}_SS.lib
+}
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+proc load_stage {stage} {
+    read_db $::out_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+    write_db $::out_dir/$stage.odb.part
+    file rename -force $::out_dir/$stage.odb.part $::out_dir/$stage.odb
+}
+
+# Functional-mode SDC, then the kit's wire estimates. The flow leaves scan_en
+# free, because repair skips a net under case analysis and the enable would
+# reach every scan flop unbuffered.
+proc read_constraints {} {
+    set_dont_use [get_lib_cells $::placement_dont_use]
+    read_sdc $::flow_dir/../constraints/$::design.func.sdc
+    unset_case_analysis [get_ports scan_en]
+    source $::platform/setRC.tcl
+    # The platform estimates clock wires at 51 ohm/um, M5 has 19
+    set_wire_rc -clock -layer M5
+    foreach {layer resistance} $::extra_layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
