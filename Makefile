@@ -95,3 +95,15 @@ ci:
 .PHONY: bench-64
 bench-64:
 	$(MAKE) bench BENCH_DIR=build/tb64 BENCH_FLAGS=+define+CCK_BANK_LINES=64
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the run records (committed, made by flow/lib/picture.py)
+# ----------------------------------------------------------------------------
+PICTURE_SIZE := 900
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/pictures/$(level).place.png)
+
+runs/pictures/%.place.png: build/flow/%/place.odb flow/lib/picture.py
+	@mkdir -p $(@D)
+	openroad -python -exit -no_init flow/lib/picture.py $< $@ $(PICTURE_SIZE)
