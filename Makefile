@@ -62,7 +62,8 @@ early-cck_ingress: build/flow/cck_ingress/synth.v
 	signoff run signoff/cck_ingress.toml -j $(THREADS) --early $< \
 	    --out $(SIGNOFF_OUT)/cck_ingress.early
 
-early-cck_top: build/flow/cck_top/synth.v
+# The top needs its partitions' abstracts and timing views at every corner
+early-cck_top: build/flow/cck_top/synth.v cck_bank-views cck_ingress-views
 	signoff run signoff/cck_top.toml -j $(THREADS) --early $< \
 	    --out $(SIGNOFF_OUT)/cck_top.early
 

@@ -28,8 +28,8 @@ covers it. Bench runs are named by their plusargs.
          newer, and a line stored 16,385 times aliases an              behind are dropped; an epoch bit per field clears
          old field's version to age 1.                                 fields two epochs old (specification 5.2, 5.3,
                                                                        6.2, rule O6).
-   R2    The vector RAMs' valid bits are not cleared by      high      Valid and epoch bits are flops beside the version   bench test=reset; four-state reset
-         reset: a pre-reset field turns a legal load into              counter, cleared by reset (specification 6.1).      simulation (Icarus)
+   R2    The vector RAMs' valid bits are not cleared by      high      Valid and epoch bits are flops beside the version   bench test=reset; the four-state reset
+         reset: a pre-reset field turns a legal load into              counter, cleared by reset (specification 6.1).      simulation is not yet run
          STALE, and power-up X reaches the verdict.
    R3    A lagging read of an older sequence of the same     high      A returned sequence older than the field's          bench test=review (cases R3a, R3b);
          writer (seq 40 read after seq 41 was stored, not              predates it and is STALE only when that writer is   messages Murphi model
@@ -58,8 +58,8 @@ covers it. Bench runs are named by their plusargs.
    R12   After reset, a core's load of its own old word      high      Only stores write the diagonal; a writer's first    bench test=review (case S2)
          sets the diagonal low, and thousands of correct               store after reset is accepted; load updates for a
          stores then get SEQUENCE.                                     writer with no valid diagonal are dropped.
-   R13   A load older than the agent's own store passes      medium    The last-writer vector cannot date this word. The   bench test=review (case S3)
-         when the word's writer has stored again.                      outcome is PASS, stated as detection limit L1.
+   R13   A load older than the agent's own store passes      medium    The last-writer vector cannot date this word. The   bench test=review (case S3, and L1 shapes
+         when the word's writer has stored again.                      outcome is PASS, stated as detection limit L1.      b to d); messages Murphi model
    R14   A one-cycle reset lets a verdict from before the    medium    Every level takes its reset from a flop of the      bench test=reset (case S4)
          reset out, because the top leaves reset one cycle             same depth, so all enter and leave reset on one
          before the partitions.                                        edge (specification 12).

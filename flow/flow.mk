@@ -15,7 +15,7 @@ FLOW_DIGEST := $(PYTHON) $(FLOW_DIR)/lib/digest.py
 FLOW_ENV     = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS)
 
 # Files that every OpenROAD stage reads
-FLOW_COMMON := $(addprefix $(FLOW_DIR)/lib/,kit.tcl plan.tcl setup.tcl)
+FLOW_COMMON := $(addprefix $(FLOW_DIR)/lib/,kit.tcl plan.tcl setup.tcl guard.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -82,8 +82,11 @@ $(FLOW_BUILD)/$(1)/views.digest: $(FLOW_BUILD)/$(1)/place.odb FORCE
 	    $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/$(1)/setup.tcl
 
 $(FLOW_BUILD)/$(1)/$(1)_SS.lib: $(FLOW_BUILD)/$(1)/views.digest
-	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \
-	    $(OPENROAD) -exit -no_init -log $$(@D)/views.log $(FLOW_DIR)/lib/views.tcl
+	for corner in FF TT SS; do \
+	    $(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) VIEW_CORNER=$$$$corner \
+	        $(OPENROAD) -exit -no_init -log $$(@D)/views_$$$$corner.log $(FLOW_DIR)/lib/views.tcl \
+	        || exit 1; \
+	done
 
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1)_SS.lib
 

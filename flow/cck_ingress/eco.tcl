@@ -21,6 +21,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers join the supply nets, then the placed design is checked
+global_connect
+check_flow_guards
+
 estimate_parasitics -placement
 report_stage place
 save_stage place

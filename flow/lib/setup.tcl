@@ -8,6 +8,7 @@ set out_dir  $::env(OUT_DIR)
 
 source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/plan.tcl
+source $flow_dir/lib/guard.tcl
 source $flow_dir/$level/setup.tcl
 
 set_thread_count $::env(THREADS)
@@ -28,17 +29,22 @@ foreach partition $partitions {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views at the slow corner
+# Timing views, at the slow corner unless a view of another is written
 # ----------------------------------------------------------------------------
+set corner SS
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+}
+
 # Standard cells first, so that the SDC is read in their units (ps, fF)
-foreach file [kit_liberty SS] {
+foreach file [kit_liberty $corner] {
     read_liberty $file
 }
 foreach file [kit_macro_liberty $macros] {
     read_liberty $file
 }
 foreach partition $partitions {
-    read_liberty $::env(BUILD_DIR)/$partition/${partition}_SS.lib
+    read_liberty $::env(BUILD_DIR)/$partition/${partition}_$corner.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -58,7 +64,7 @@ proc save_stage {stage} {
 # reach every scan flop unbuffered.
 proc read_constraints {} {
     set_dont_use [get_lib_cells $::placement_dont_use]
-    read_sdc $::flow_dir/../constraints/$::design.func.sdc
+    read_sdc_strict $::flow_dir/../constraints/$::design.func.sdc
     unset_case_analysis [get_ports scan_en]
     source $::platform/setRC.tcl
     # The platform estimates clock wires at 51 ohm/um, M5 has 19

@@ -1,0 +1,39 @@
+=====================================
+CCK coherence signature checker: runs
+=====================================
+
+1 Run table
+===========
+
+Every run that decided something is listed below, failed ones too. Slack is
+at SS in mode func with scan, clock gates, 5% OCV and 30 ps setup
+uncertainty, on ideal clocks (no tree is built yet), so hold, routing
+overflow and DRC counts do not exist yet for any run. Area is the placed
+cell area, macros included. Figures that rest on the macros' typical-only
+views are estimates.
+
+.. table:: Runs
+
+   ====================  ===========  ==========  =========  =========  ====  ========  ====  ===========
+   Run                   Level        Stage       WNS (ps)   TNS (ps)   Hold  Overflow  DRC   Utilization
+   ====================  ===========  ==========  =========  =========  ====  ========  ====  ===========
+   synth-first           all          synthesis   n/a        n/a        n/a   n/a       n/a   n/a
+   sizing                cck_bank     synthesis   n/a        n/a        n/a   n/a       n/a   n/a
+   place-first           cck_ingress  placement   -182       n/a        n/a   n/a       n/a   n/a
+   place-first           cck_top      placement   -121.0     -773.9     n/a   n/a       n/a   82.2%
+   place-fa4693e         cck_bank     placement   +105.6     0.0        n/a   n/a       n/a   52.0%
+   place-fa4693e         cck_ingress  placement   +7.6       0.0        n/a   n/a       n/a   53.3%
+   place-fa4693e         cck_top      placement   +61.6      0.0        n/a   n/a       n/a   81.7%
+   mutants-first         cck_top      function    n/a        n/a        n/a   n/a       n/a   n/a
+   ====================  ===========  ==========  =========  =========  ====  ========  ====  ===========
+
+The top's utilization counts the five partitions as macros. Its slack
+covers the top's own paths only, because the partition views were written
+from partitions without clock trees (section 3 of the placement record).
+
+2 Records
+=========
+
+* Sizing at the first synthesis: sizing.rst
+* Placement of every level: placement.rst
+* First mutation run: mutants.rst

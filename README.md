@@ -1,0 +1,68 @@
+# CCK coherence signature checker
+
+CCK checks the memory ordering of one quadrant of a 32-core server processor's
+validation silicon. Every cycle it takes a store commit and a load return from
+each of four LLC home slices, eight events in all, and gives each a 4-bit
+verdict 13 cycles later: PASS, or the reason the event is wrong (a bad CRC, a
+misrouted line, an out-of-order store sequence, or a load that returned a value
+older than one its core had already seen). It is built in ASAP7 at 1.0 GHz as a
+top level with one ingress partition and four check banks, with 20 SRAM macros.
+
+![Placed top level: ingress on the west, four banks, top logic on the east](runs/pictures/cck_top.place.png)
+
+The specification is in [doc/specification.rst](doc/specification.rst), the
+ports and registers in [doc/interface.rst](doc/interface.rst), the review
+findings in [doc/design_review.rst](doc/design_review.rst) and the protocol
+models in [doc/models.rst](doc/models.rst). Runs are recorded in
+[runs/](runs/runs.rst).
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench and every level's flow
+through placement are in place; clock trees, routing, GDS and the full
+sign-off run are the next work. Open items are listed in `signoff/pending`.
+
+## Targets and measured results
+
+Each figure names the run that produced it. Placement figures are at SS in
+mode func with scan, clock gates, 5% OCV and 30 ps uncertainty, on ideal
+clocks, and rest on a typical-only SRAM view, so they are estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 1.0 GHz at SS | placed WNS +105.6 ps bank, +7.6 ps ingress, +61.6 ps top | placement, commit fa4693e |
+| Latency | fixed, at most 15 cycles | 13 cycles | signoff bench, commit 517155c |
+| Throughput | 8 events a cycle | 8000 events a kilocycle | signoff bench, commit 517155c |
+| Cells, bank | 20,000 estimate | 20,149 at BANK_LINES = 81 | synthesis, commit fa4693e |
+| Cells, ingress | 25,000 estimate (32,000 corrected) | 32,705 | synthesis, commit fa4693e |
+| Cells, top own logic | 9,000 estimate (5,000 corrected) | 4,917 | synthesis, commit fa4693e |
+| Utilization at start | banks 52%, ingress 54% | 52.0%, 53.3% | placement, commit fa4693e |
+| Top outline | about 1.5 to 1, channels at most 10 um | 311.6 x 212.0 um (1.47), 8.064 um | floorplan, commit fa4693e |
+| SLVT share | at most 25% | 0% of cells at placement | placement, commit fa4693e |
+| Scan | eight chains per partition | eight per level (check-floorplan) | placement, commit fa4693e |
+| Hold at FF, skew within 100 ps | | not yet run (no clock tree) | |
+| Static IR drop | 0.75% per partition, 2.25% top | not yet run | |
+| Flat timing at SS and FF | boundary paths within budget | not yet run | |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs, for each level,
+`signoff run --only lock,design,bench`, the mutation check of the top, the
+flow through placement of cck_bank with its floorplan and scan check, and
+`signoff run --early` on every level. Its last line counts the steps that
+passed and failed.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks |
+| `make bench` | the testbench's runs in Verilator (`make bench-64` at BANK_LINES = 64) |
+| `make model` | the two Murphi models (needs `rumur`, outside CI) |
+| `make cck_bank-place` | synthesis, floorplan and placement of a level (also `-synth`, `-floorplan`) |
+| `make check-floorplan` | placed design against the floorplan and scan targets |
+| `make pictures` | layout pictures for runs/ |
+
+Tools used from the machine: `signoff` (the project's sign-off; only SIGNOFF
+PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, KLayout and
+the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make deps`
+installs the Debian package `rumur` for the models. Build output goes to
+`build/`, which is never committed.
