@@ -48,7 +48,9 @@
       "+test=trace",
       "+test=storm",
       "+test=wrap",
-      "+test=window"
+      "+test=window",
+      "+test=seen",
+      "+test=lines"
     ]
   },
   "spec": "doc/specification.rst",

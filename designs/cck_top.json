@@ -47,12 +47,16 @@
       "+test=trace",
       "+test=storm",
       "+test=wrap",
-      "+test=window"
+      "+test=window",
+      "+test=seen",
+      "+test=lines"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cck_model_pkg.sv",
   "macros": [
+    "cck_bank",
+    "cck_ingress",
     "fakeram_256x64",
     "fakeregfile_128x64"
   ],

@@ -181,8 +181,9 @@ epoch bits in the bank.
    WRITER       store  no          no      yes
    SEQUENCE     store  no (1)      yes     yes
    PASS         store  yes         yes     yes
-   PASS, STALE  load   yes         no      n/a
-   UNWRITTEN
+   PASS         load   yes         no      n/a
+   STALE        load   yes         no      n/a
+   UNWRITTEN    load   yes         no      n/a
    ===========  =====  ==========  ======  =====
 
 (1) A SEQUENCE store is never newer than the diagonal, so it cannot change it.
@@ -725,12 +726,16 @@ record and read at the fixed latency. Its runs are below.
                    the throughput and latency figures and the power activity
    test=review     directed cases of the review findings and limit L1
    test=reset      reset alone in traffic, a one-cycle reset, the first
-                   accepted cycle
+                   accepted cycle, every line of every bank cleared
    test=config     register writes and reads, K on both sides, enable
    test=trace      freeze with full, half and no traffic, read-out, clear
    test=storm      every slot erroring, verdict priority
-   test=wrap       sequence wrap and epoch change of the version counter
+   test=wrap       sequence wrap, and an epoch change of one line in every bank
    test=window     window edges at BANK_LINES - 1 and BANK_LINES
+   test=seen       loads of one agent and writer in one cycle and in
+                   consecutive cycles, sequences over the whole 14-bit range
+   test=lines      2,080 stores to every line of every bank, so each version
+                   counter passes bit 11, with loads of old fields
    ==============  ============================================================
 
 The same bench runs at BANK_LINES = 64 (make bench-64). The Murphi models are

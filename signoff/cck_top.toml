@@ -33,13 +33,13 @@ model = ["sim/fakeregfile_128x64.v"]
 name = "cck_bank"
 lef  = "build/flow/cck_bank/cck_bank.lef"
 gds  = "build/flow/cck_bank/final.gds"
-lib  = { slow = "build/flow/cck_bank/cck_bank_SS.lib" }
+lib  = { slow = "build/flow/cck_bank/cck_bank_SS.lib", typical = "build/flow/cck_bank/cck_bank_TT.lib", fast = "build/flow/cck_bank/cck_bank_FF.lib" }
 
 [[macro]]
 name = "cck_ingress"
 lef  = "build/flow/cck_ingress/cck_ingress.lef"
 gds  = "build/flow/cck_ingress/final.gds"
-lib  = { slow = "build/flow/cck_ingress/cck_ingress_SS.lib" }
+lib  = { slow = "build/flow/cck_ingress/cck_ingress_SS.lib", typical = "build/flow/cck_ingress/cck_ingress_TT.lib", fast = "build/flow/cck_ingress/cck_ingress_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Budgets of the ports that the locked limits leave open, in ns at SS

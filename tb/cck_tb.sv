@@ -74,11 +74,13 @@ module cck_tb;
   // ==========================================================================
 
   localparam int MAX_REPORTS = 20;
-  localparam int WATCHDOG    = 120000;
+  localparam int WATCHDOG    = 2000;
 
   cck_schedule      schedule;
   string        test_name;
   longint       seed;
+  int           run_cycles    = 0;
+  int           played        = 0;
   int           mismatches    = 0;
   int           checked       = 0;
   int           latency       = -1;
@@ -175,6 +177,7 @@ module cck_tb;
   // now are sampled by the checker at that edge.
   task automatic play();
     for (int e = 1; e <= schedule.edge_count; e++) begin
+      played = e;
       check_outputs(e);
       if (mismatches >= MAX_REPORTS) break;
       drive_pins(e);
@@ -220,6 +223,7 @@ module cck_tb;
       $display("unknown test %s", test_name);
       schedule.model_errors++;
     end
+    run_cycles = schedule.edge_count;
     if (test_name == "workload") begin
       count_from = schedule.traffic_start + LATENCY;
       count_to   = schedule.traffic_end + LATENCY;
@@ -230,11 +234,13 @@ module cck_tb;
     finish_run();
   end
 
+  // Stops a run that outlasts its schedule by WATCHDOG cycles
   initial begin
     real limit_ns;
     if (!$value$plusargs("period_ns=%f", limit_ns)) limit_ns = 1.0;
-    #(limit_ns * WATCHDOG);
-    $display("watchdog: run %s stopped at edge %0d", test_name, schedule.edge_count);
+    wait (run_cycles > 0);
+    #(limit_ns * (run_cycles + WATCHDOG));
+    $display("watchdog: run %s stopped at edge %0d of %0d", test_name, played, run_cycles);
     $display("BENCH FAIL watchdog");
     $finish;
   end

@@ -148,6 +148,15 @@ package cck_tb_pkg;
       return {base, 9'd0} + 34'(index * 4 + slice);
     endfunction
 
+    // Random line of the slice outside the tracked block
+    function logic [33:0] stray_line(int slice);
+      logic [33:0] line;
+      line      = 34'(next_random());
+      line[1:0] = 2'(slice);
+      if (line[33:9] == gen_window) line[33] = ~line[33];
+      return line;
+    endfunction
+
     function bit in_block(logic [33:0] line);
       return line[33:9] == gen_window && int'(line[8:2]) < BL;
     endfunction
@@ -239,6 +248,18 @@ package cck_tb_pkg;
       for (int a = 0; a < AGENTS; a++) next_seq[a] = 1;
     endfunction
 
+    // A writer's first store after reset is accepted whatever its sequence,
+    // so every writer can start anywhere in the 14-bit range
+    function void scatter();
+      for (int a = 0; a < AGENTS; a++) next_seq[a] = pick(16384);
+    endfunction
+
+    // Moves every writer ahead by less than the horizon, so its next store
+    // is still accepted
+    function void leap(int most);
+      for (int a = 0; a < AGENTS; a++) next_seq[a] += 1 + pick(most);
+    endfunction
+
     // Reset in running traffic. The two edges after it still carry traffic,
     // which is dropped, so the generator forgets only after them.
     function void reset_in_traffic(int cycles);
@@ -258,6 +279,7 @@ package cck_tb_pkg;
     int           store_mask   = 4'hF;
     int           load_mode    = 2;
     int           error_rate   = 0;
+    int           stray_rate   = 0;
 
     function void setup_traffic();
       for (int s = 0; s < SLICES; s++) begin
@@ -286,7 +308,8 @@ package cck_tb_pkg;
         index         = pick_index(s);
         last_index[s] = index;
         writer        = chance(30) ? cycle_writer : pick(AGENTS);
-        void'(st(line_at(s, index), writer));
+        if (stray_rate > 0 && chance(stray_rate)) void'(st(stray_line(s), writer));
+        else                                      void'(st(line_at(s, index), writer));
       end
 
       if (load_mode == 0) return;
@@ -516,6 +539,7 @@ package cck_tb_pkg;
     function void run_reset();
       logic [33:0] l, z;
       logic [63:0] data;
+      logic [63:0] old_words [SLICES][BL][3];
 
       // A field written before reset counts for nothing after it
       fresh("case R2 field written before reset");
@@ -632,6 +656,42 @@ package cck_tb_pkg;
         for (int e = 0; e < 24; e++) begin
           cfg_read(R_TRACE_DATA, {38'd0, 2'(s), 8'(e * 3)});
           tick();
+        end
+      idle(4);
+
+      // Every line of every bank, written by three writers before a reset,
+      // reads as never written after it
+      fresh("reset every line");
+      scatter();
+      for (int round = 0; round < 3; round++)
+        for (int i = 0; i < BL; i++) begin
+          for (int s = 0; s < SLICES; s++)
+            old_words[s][i][round] = st(line_at(s, i), (s + i + 3 * round) % AGENTS);
+          tick();
+        end
+      idle(3);
+
+      // The sequences run on through the reset. Each writer's first store
+      // after it goes outside the window, so its diagonal is valid and no
+      // field is written.
+      stim_rst = 1'b0;
+      idle(2);
+      stim_rst = 1'b1;
+      idle(2);
+      forget();
+      for (int w = 0; w < AGENTS; w++) begin
+        void'(st(stray_line(w % SLICES), w));
+        if (w % SLICES == SLICES - 1) begin
+          tick();
+          for (int s = 0; s < SLICES; s++) want(s, V_UNTRACKED);
+        end
+      end
+      for (int round = 0; round < 3; round++)
+        for (int i = 0; i < BL; i++) begin
+          for (int s = 0; s < SLICES; s++)
+            ld(line_at(s, i), pick(AGENTS), old_words[s][i][round]);
+          tick();
+          for (int s = 0; s < SLICES; s++) want(4 + s, V_UNWRITTEN);
         end
       idle(4);
     endfunction
@@ -809,9 +869,18 @@ package cck_tb_pkg;
       cfg_read(R_TRACE_STATUS);           tick(); want_cfg(status(1, 0, 0, 4, 0));
       cfg_read(R_TRACE_DATA, 10'h203);    tick(); want_cfg(data);
       idle(4);
+
+      // Window base, high line bits and sequences all random, so every bit
+      // of the traced words is exercised
       fresh("trace full traffic");
+      scatter();
+      gen_window = 25'(next_random());
+      cfg_write(R_WINDOW, {23'd0, gen_window});
+      tick();
+      idle(14);
       setup_traffic();
-      load_mode = 1;
+      load_mode  = 1;
+      stray_rate = 25;
 
       // A data read of a live trace returns the status word. 300 stores a
       // slice wrap the pointers to 44.
@@ -972,8 +1041,15 @@ package cck_tb_pkg;
       model_check(last.cfg_data[63] && last.cfg_data[59:57] == 3'd0 && last.cfg_data[56:53] == V_CRC,
                   "held record is slot 0 CRC of the first storm cycle");
 
-      // Random storm
+      // Random storm on a random window, with writers moved ahead so that
+      // the records carry sequences from the whole range
       phase = "storm random";
+      gen_window = 25'(next_random());
+      cfg_write(R_WINDOW, {23'd0, gen_window});
+      tick();
+      idle(14);
+      forget();
+      leap(8000);
       setup_traffic();
       load_mode  = 2;
       error_rate = 0;
@@ -987,24 +1063,97 @@ package cck_tb_pkg;
         tick();
       end
       idle(4);
+
+      // Every error verdict on every slot, alone in its cycle
+      phase = "storm records";
+      for (int round = 0; round < 3; round++)
+        for (int slot = 0; slot < 8; slot++)
+          for (int kind = 0; kind < 5; kind++)
+            record_case(slot, kind);
+      idle(4);
     endfunction
 
-    // Faulty event of a random kind on one slot
+    // One error of the given kind on a random line, held after a clear and
+    // read back. Kinds 3 and 4 are WRITER and SEQUENCE on a store slot, and
+    // STALE and UNWRITTEN on a load slot.
+    function void record_case(int slot, int kind);
+      int          slice, agent, other;
+      logic [33:0] line, stray;
+      logic [63:0] older, latest;
+      logic [3:0]  verdict;
+      slice = slot % 4;
+      agent = pick(AGENTS);
+      other = (agent + 1 + pick(AGENTS - 1)) % AGENTS;
+      line  = line_at(slice, pick(BL));
+      stray = stray_line(slice);
+
+      // The agent's field newer than the other writer's, or a fresh diagonal
+      if (kind == 3 && slot >= 4) begin
+        older = st(line, other);          tick();
+        void'(st(line, agent));           tick();
+      end
+      if (kind == 4) begin
+        latest = st(stray_line(pick(SLICES)), agent);
+        tick();
+      end
+      cfg_write(R_CTRL, 48'h3);           tick();
+
+      case (kind)
+        0: begin
+          put(slot, T_DATA, agent, stray, word(agent, pick(16384), stray) ^ (64'h1 << pick(64)));
+          verdict = V_CRC;
+        end
+        1: begin
+          put(slot, slot == 0 ? T_RESERVED : 2'(1 + pick(3)), agent, stray, {next_random()});
+          verdict = V_TYPE;
+        end
+        2: begin
+          put(slot, T_DATA, agent, stray, word(pick(AGENTS), pick(16384), stray_line(slice)));
+          verdict = V_ADDRESS;
+        end
+        3: if (slot < 4) begin
+          put(slot, T_DATA, agent, line, word(other, pick(16384), line));
+          verdict = V_WRITER;
+        end else begin
+          ld(line, agent, older);
+          verdict = V_STALE;
+        end
+        default: if (slot < 4) begin
+          put(slot, T_DATA, agent, line, word(agent, latest[60:47] - 14'(pick(64)), line));
+          verdict = V_SEQUENCE;
+        end else begin
+          ld(line, pick(AGENTS), word(agent, latest[60:47] + 14'(1 + pick(64)), line));
+          verdict = V_UNWRITTEN;
+        end
+      endcase
+      tick(); want(slot, verdict);
+      cfg_read(R_ERROR_LOW);              tick();
+      cfg_read(R_ERROR_HIGH);             tick();
+      model_check(last.cfg_data[63] && last.cfg_data[59:57] == 3'(slot) && last.cfg_data[56:53] == verdict,
+                  $sformatf("held record of slot %0d %s", slot, verdict_name(verdict)));
+    endfunction
+
+    // Faulty event of a random kind on one slot. The checks before the
+    // window take lines from anywhere, so their records carry every bit.
     function void inject_one(int slot);
       int          slice, agent;
-      logic [33:0] line;
+      logic [33:0] line, stray, wrong;
       slice = slot % 4;
       agent = pick(AGENTS);
       line  = line_at(slice, pick(BL));
-      case (pick(7))
-        0: put(slot, T_DATA, agent, line, word(agent, next_seq[agent], line) ^ (64'h1 << pick(64)));
-        1: put(slot, T_RESERVED, agent, line, word(agent, next_seq[agent], line));
-        2: put(slot, T_DATA, agent, line_at((slice + 2) % 4, 1), word(agent, next_seq[agent], line_at((slice + 2) % 4, 1)));
-        3: put(slot, T_DATA, agent, line, word((agent + 5) % 8, next_seq[agent], line));
-        4: put(slot, T_DATA, agent, line, word(agent, next_seq[agent] - 1 - pick(3), line));
-        5: if (slot >= 4) put(slot, T_DATA, agent, line, word(pick(AGENTS), pick(16384), line));
+      stray = stray_line(slice);
+      wrong = stray_line((slice + 1 + pick(3)) % 4);
+      case (pick(8))
+        0: put(slot, T_DATA, agent, stray, word(agent, next_seq[agent] + pick(16384), stray) ^ (64'h1 << pick(64)));
+        1: put(slot, T_RESERVED, agent, stray, {next_random()});
+        2: put(slot, T_DATA, agent, wrong, word(pick(AGENTS), pick(16384), wrong));
+        3: put(slot, T_DATA, agent, stray, word(pick(AGENTS), pick(16384), line));
+        4: put(slot, T_DATA, agent, line, word((agent + 5) % 8, next_seq[agent], line));
+        5: put(slot, T_DATA, agent, line, word(agent, next_seq[agent] - 1 - pick(3), line));
+        6: if (slot >= 4) put(slot, T_DATA, agent, line, word(pick(AGENTS), pick(16384), line));
            else           put(slot, T_DATA, agent, line, word((agent + 1) % 8, pick(16384), line));
-        default: put(slot, slot == 0 ? T_CFG_READ : T_CFG_WRITE, agent, line, {8'd0, 8'(pick(6)), 48'h0});
+        default: if (slot == 0) put(slot, T_CFG_READ, agent, stray, {8'(next_random()), 8'(pick(6)), 48'(next_random())});
+                 else           put(slot, T_CFG_WRITE, agent, stray, {next_random()});
       endcase
     endfunction
 
@@ -1027,8 +1176,12 @@ package cck_tb_pkg;
 
     function void run_wrap();
       logic [33:0] a, b, l, m, n;
-      logic [63:0] once;
-      int          writer, run, loads, c, filler;
+      logic [33:0] epoch_line [SLICES];
+      logic [63:0] once [SLICES];
+      logic [63:0] last_word [SLICES][int];
+      int          run_writer [SLICES];
+      int          run_left [SLICES];
+      int          writer, agent, c, filler;
 
       // Horizon of agent 0's entry for writer 7, seen at 100
       fresh("case R1a seen entry horizon");
@@ -1112,34 +1265,48 @@ package cck_tb_pkg;
       void'(st(line_at(0, 60), 2, next_seq[2] - 8192)); tick(); want(0, V_PASS);
       idle(4);
 
-      // Epochs of a line's version counter over 16,385 stores
+      // Epochs of one line's version counter in every bank over 16,385
+      // stores. Writer 6 stores once and is then loaded by its own agent. For
+      // 16 cycles after each epoch change the loads return each writer's
+      // last word, stored before the change.
       fresh("wrap line epochs");
-      l    = line_at(0, 5);
-      once = st(l, 6, 5);                 tick(); want(0, V_PASS);
-      writer = 0;
-      run    = 0;
-      c      = 1;
-      loads  = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        epoch_line[s] = line_at(s, pick(BL));
+        once[s]       = st(epoch_line[s], 6);
+        run_left[s]   = 0;
+      end
+      tick();
+      for (int s = 0; s < SLICES; s++) want(s, V_PASS);
+      c = 1;
       while (c < 16390) begin
-        if (run == 0) begin
-          writer = pick(7);
-          if (writer == 6) writer = 7;
-          run = 1 + pick(4);
-        end
-        run--;
-        void'(st(l, writer));
         c++;
-        if (c == 8191 || c == 8192 || c == 8193 || c == 16383 || c == 16384 || c == 16385) begin
-          ld(l, 6, once);
-        end else begin
-          int agent;
-          agent = pick(7);
-          if (agent == 6) agent = 7;
-          ld(l, agent, line_words[0][5][pick(100) < 70 ? 0 : 1]);
+        for (int s = 0; s < SLICES; s++) begin
+          if (run_left[s] == 0) begin
+            run_writer[s] = pick(7);
+            if (run_writer[s] == 6) run_writer[s] = 7;
+            run_left[s] = 1 + pick(4);
+          end
+          run_left[s]--;
+          last_word[s][run_writer[s]] = st(epoch_line[s], run_writer[s]);
+          if (c == 8191 || c == 8192 || c == 8193 || c == 16383 || c == 16384 || c == 16385) begin
+            ld(epoch_line[s], 6, once[s]);
+          end else begin
+            agent = pick(7);
+            if (agent == 6) agent = 7;
+            if ((c > 8193 && c <= 8209) || (c > 16385 && c <= 16401)) begin
+              writer = pick(7);
+              if (writer == 6) writer = 7;
+              if (last_word[s].exists(writer)) ld(epoch_line[s], agent, last_word[s][writer]);
+            end else begin
+              ld(epoch_line[s], agent, line_words[s][epoch_line[s][8:2]][pick(100) < 70 ? 0 : 1]);
+            end
+          end
         end
         tick();
-        if (c == 8191 || c == 8192 || c == 8193 || c == 16383) want(4, V_PASS);
-        if (c == 16384 || c == 16385) want(4, V_UNWRITTEN);
+        for (int s = 0; s < SLICES; s++) begin
+          if (c == 8191 || c == 8192 || c == 8193 || c == 16383) want(4 + s, V_PASS);
+          if (c == 16384 || c == 16385) want(4 + s, V_UNWRITTEN);
+        end
       end
       idle(4);
     endfunction
@@ -1208,6 +1375,123 @@ package cck_tb_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Run seen
+    // ------------------------------------------------------------------------
+
+    int           crowd_agents  [$];
+    int           crowd_writers [$];
+
+    // Few agents and writers on two lines a slice, so that loads of one
+    // agent and writer meet in one cycle and in consecutive cycles, and
+    // return any of the last four words of their line
+    function void crowd_cycle(int store_percent, int load_percent);
+      int index, depth;
+      for (int s = 0; s < SLICES; s++) begin
+        if (!chance(store_percent)) continue;
+        index = hot_index[s][pick(2)];
+        void'(st(line_at(s, index), crowd_writers[pick(crowd_writers.size())]));
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (!chance(load_percent)) continue;
+        index = hot_index[s][pick(2)];
+        if (line_depth[s][index] == 0) continue;
+        depth = pick(line_depth[s][index]);
+        ld(line_at(s, index), crowd_agents[pick(crowd_agents.size())], line_words[s][index][depth]);
+      end
+      tick();
+    endfunction
+
+    function void pick_crowd(ref int members [$], input int size);
+      int member;
+      members.delete();
+      while (members.size() < size) begin
+        member = pick(AGENTS);
+        if (!(member inside {members})) members.push_back(member);
+      end
+    endfunction
+
+    function void run_seen();
+      fresh("seen");
+      scatter();
+      for (int group = 0; group < 48; group++) begin
+        phase = $sformatf("seen group %0d", group);
+        pick_crowd(crowd_agents, 1 + pick(2));
+        pick_crowd(crowd_writers, 2 + pick(2));
+        for (int s = 0; s < SLICES; s++)
+          for (int h = 0; h < 2; h++) hot_index[s][h] = pick(BL);
+        forget();
+
+        // Writers move ahead, so their sequences sweep the 14-bit range
+        foreach (crowd_writers[w]) next_seq[crowd_writers[w]] += pick(2048);
+        repeat (6) crowd_cycle(100, 0);
+        repeat (90) crowd_cycle(40, 85);
+
+        // No store, so no diagonal moves while the loads update the rows
+        repeat (30) crowd_cycle(0, 85);
+      end
+      idle(4);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Run lines
+    // ------------------------------------------------------------------------
+
+    // Every line of every bank takes LINE_STORES stores in a row, so that its
+    // version counter passes bit 11. The line's first writer never stores
+    // to it again, and its agent loads often, so an old field stays marked
+    // while the counter crosses each bit boundary.
+    function void run_lines();
+      localparam int LINE_STORES = 2080;
+      int           offset [SLICES];
+      int           index [SLICES];
+      int           kept [SLICES];
+      logic [63:0]  kept_word [SLICES];
+      int           run_writer [SLICES];
+      int           run_left [SLICES];
+      int           agent, depth;
+      logic [33:0]  line;
+      logic [63:0]  data;
+
+      fresh("lines");
+      scatter();
+      for (int s = 0; s < SLICES; s++) offset[s] = pick(BL);
+
+      for (int n = 0; n < BL; n++) begin
+        phase = $sformatf("lines step %0d", n);
+        for (int s = 0; s < SLICES; s++) begin
+          index[s]     = (n + offset[s]) % BL;
+          kept[s]      = pick(AGENTS);
+          kept_word[s] = st(line_at(s, index[s]), kept[s]);
+          run_left[s]  = 0;
+        end
+        tick();
+
+        for (int c = 1; c < LINE_STORES; c++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            line = line_at(s, index[s]);
+            if (run_left[s] == 0) begin
+              run_writer[s] = pick(AGENTS - 1);
+              if (run_writer[s] >= kept[s]) run_writer[s]++;
+              run_left[s] = 1 + pick(4);
+            end
+            run_left[s]--;
+            void'(st(line, run_writer[s]));
+
+            agent = chance(30) ? kept[s] : pick(AGENTS);
+            depth = pick(100);
+            if (depth < 10)      data = kept_word[s];
+            else if (depth < 70) data = line_words[s][index[s]][0];
+            else if (depth < 90) data = line_words[s][index[s]][1];
+            else                 data = line_words[s][index[s]][line_depth[s][index[s]] > 2 ? 2 : 1];
+            ld(line, agent, data);
+          end
+          tick();
+        end
+      end
+      idle(4);
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Whole run
     // ------------------------------------------------------------------------
 
@@ -1226,6 +1510,8 @@ package cck_tb_pkg;
         "storm":    run_storm();
         "wrap":     run_wrap();
         "window":   run_window();
+        "seen":     run_seen();
+        "lines":    run_lines();
         default:    return 1'b0;
       endcase
 
