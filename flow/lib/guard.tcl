@@ -22,10 +22,13 @@ proc read_sdc_strict {file} {
 proc check_flow_guards {} {
     set block [ord::get_db_block]
 
-    # Unconstrained endpoints
+    # Unconstrained endpoints, with scan_en held as the functional SDC holds
+    # it (the flow leaves it free for repair)
+    set_case_analysis 0 [get_ports scan_en]
     sta::redirect_string_begin
     check_setup -unconstrained_endpoints
     set text [sta::redirect_string_end]
+    unset_case_analysis [get_ports scan_en]
     puts -nonewline $text
     if {[regexp {(\d+) unconstrained endpoint} $text -> count]} {
         utl::error FLW 22 "$count unconstrained endpoints."
