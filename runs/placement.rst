@@ -74,4 +74,16 @@ setting (CHECK_SETTINGS="scan_chains 7 memory_gap 4.0" on cck_bank) it failed
 memory_gaps, scan_chains and scan_coverage and exited 2, and with a missing
 database it failed its input check and exited 2.
 
+Each level's repair now ends in the flow's guards, which stop the flow on an
+SDC command that matches nothing, an unconstrained endpoint, a supply pin off
+its net, or a macro that is unplaced, outside the core or overlapping
+another. Their first run on the placed bank failed::
+
+   [ERROR FLW-0023] 2010 supply pins are not connected.
+
+The repair buffers added after the power grid had never been joined to VDD
+and VSS. Each level's repair step now ends with global_connect, and the
+guards pass on all three levels. A trial SDC naming a port that does not
+exist stopped the guard with STA-0366 ("port 'nosuchport*' not found").
+
 Not run: clock trees, hold, routing, mode shift in the flow, IR drop.

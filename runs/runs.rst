@@ -25,9 +25,12 @@ views are estimates.
    place-fa4693e         cck_ingress  placement   +7.6       0.0        n/a   n/a       n/a   53.3%
    place-fa4693e         cck_top      placement   +61.6      0.0        n/a   n/a       n/a   81.7%
    mutants-first         cck_top      function    n/a        n/a        n/a   n/a       n/a   n/a
+   mutants-56ef301       cck_top      function    n/a        n/a        n/a   n/a       n/a   n/a
    ====================  ===========  ==========  =========  =========  ====  ========  ====  ===========
 
-The top's utilization counts the five partitions as macros. Its slack
+The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
+and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts
+the five partitions as macros. Its slack
 covers the top's own paths only, because the partition views were written
 from partitions without clock trees (section 3 of the placement record).
 

@@ -40,6 +40,8 @@ clocks, and rest on a typical-only SRAM view, so they are estimates.
 | Top outline | about 1.5 to 1, channels at most 10 um | 311.6 x 212.0 um (1.47), 8.064 um | floorplan, commit fa4693e |
 | SLVT share | at most 25% | 0% of cells at placement | placement, commit fa4693e |
 | Scan | eight chains per partition | eight per level (check-floorplan) | placement, commit fa4693e |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, commit 56ef301 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301 |
 | Hold at FF, skew within 100 ps | | not yet run (no clock tree) | |
 | Static IR drop | 0.75% per partition, 2.25% top | not yet run | |
 | Flat timing at SS and FF | boundary paths within budget | not yet run | |
