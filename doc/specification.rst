@@ -506,23 +506,26 @@ sides. Edge numbers below count from the west flops, E1 = n.
    Edge   Level    Work up to this edge
    =====  =======  ========================================================
    E1     ingress  west input flops
-   E2     ingress  CRC, window, type, address and writer checks
-   E3     ingress  seen-table update, diagonal and row select
-   E4     ingress  station in the middle of the strip
+   E2     ingress  CRC, window, type, address and writer checks; each store
+                   compared with the diagonal and with the stores of the
+                   previous cycle
+   E3     ingress  stores accepted, diag_t, SEQUENCE verdicts, trace RAM access
+   E4     ingress  load updates and aging of the seen table, rows selected
    E5     ingress  output flops in each bank's band
    E6     bank     input flops
    E7     bank     version counter read-modify-write, vector read address
-   E8     bank     vector read data and bypass of stores in flight
-   E9     bank     distances, sequence compares and field ages
-   E10    bank     age compares side by side, verdict
-   E11    bank     output flops
+   E8     bank     vector read data and bypass of the stores in flight
+   E9     bank     distances behind the diagonal and field ages
+   E10    bank     mark compares and age compares side by side
+   E11    bank     verdict into the output flops
    E12    top      input flops
    E13    top      merge, error record, east output flops
    =====  =======  ========================================================
 
-The ingress may split the seen-table work of E3 over E3 and E4 with
-forwarding, as long as rule O2 holds. Verdicts decided in the ingress travel
-with their event through the bank, so every verdict has the same latency.
+The seen table's work is spread over E2 to E4 with forwarding of the
+previous cycle's stores, so rule O2 holds at every edge. Verdicts decided in
+the ingress travel with their event through the bank, so every verdict has
+the same latency.
 
 14 Clocking, reset distribution, scan and modes
 ===============================================
