@@ -18,9 +18,20 @@ models in [doc/models.rst](doc/models.rst). Runs are recorded in
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and every level's flow
-through placement are in place; clock trees, routing, GDS and the full
-sign-off run are the next work. Open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL, the testbench, the protocol models
+and every level's flow through placement are in place, and the landing checks
+pass. The full `signoff run` has not been made at any level yet, so nothing is
+listed in `signoff/pending`; its items are open until that run.
+
+| Item | State |
+|---|---|
+| Specification, interface, review table, protocol models | closed |
+| RTL at full size, bench and reference model, mutants, coverage | closed for the landing checks |
+| Synthesis and placement of every level at -50 ps or better | closed, on ideal clocks |
+| Clock trees, hold, routing, GDS, views after routing | open |
+| Full sign-off, flat timing, skew, IR drop, power | open |
+| Four-state reset simulation, scan flush of routed netlists | open |
+| RTL freeze | not declared |
 
 ## Targets and measured results
 
