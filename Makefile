@@ -14,6 +14,7 @@ all: ci
 include flow/flow.mk
 include tb/bench.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Packages that the bench, the models and the pictures need
@@ -50,6 +51,10 @@ mutants-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only mutants \
 	    --out $(SIGNOFF_OUT)/$*.mutants
 
+coverage-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only coverage \
+	    --out $(SIGNOFF_OUT)/$*.coverage
+
 # Constraints and taps before routing: the bank on its placed database, the
 # other levels on their synthesized netlists
 early: early-cck_bank early-cck_ingress early-cck_top
@@ -73,7 +78,8 @@ early-cck_top: build/flow/cck_top/synth.v cck_bank-views cck_ingress-views
 # Each step runs even when an earlier one failed, and the last line counts
 # them for the CI runner.
 CI_STEPS := function-cck_bank function-cck_ingress function-cck_top \
-            mutants-cck_top cck_bank-place check-floorplan-cck_bank \
+            mutants-cck_top coverage-cck_top four-state four-state-selftest \
+            cck_bank-place check-floorplan-cck_bank scan-flush-cck_bank \
             early-cck_bank early-cck_ingress early-cck_top
 
 ci:

@@ -28,9 +28,9 @@ covers it. Bench runs are named by their plusargs.
          newer, and a line stored 16,385 times aliases an              behind are dropped; an epoch bit per field clears
          old field's version to age 1.                                 fields two epochs old (specification 5.2, 5.3,
                                                                        6.2, rule O6).
-   R2    The vector RAMs' valid bits are not cleared by      high      Valid and epoch bits are flops beside the version   bench test=reset; the four-state reset
-         reset: a pre-reset field turns a legal load into              counter, cleared by reset (specification 6.1).      simulation is not yet run
-         STALE, and power-up X reaches the verdict.
+   R2    The vector RAMs' valid bits are not cleared by      high      Valid and epoch bits are flops beside the version   bench test=reset; make four-state
+         reset: a pre-reset field turns a legal load into              counter, cleared by reset (specification 6.1).      (Icarus, X-filled macros, a load in
+         STALE, and power-up X reaches the verdict.                                                                        the first accepted cycle)
    R3    A lagging read of an older sequence of the same     high      A returned sequence older than the field's          bench test=review (cases R3a, R3b);
          writer (seq 40 read after seq 41 was stored, not              predates it and is STALE only when that writer is   messages Murphi model
          yet seen) gives UNWRITTEN.                                    marked or a marked writer's version is at least

@@ -741,5 +741,9 @@ record and read at the fixed latency. Its runs are below.
                    counter passes bit 11, with loads of old fields
    ==============  ============================================================
 
-The same bench runs at BANK_LINES = 64 (make bench-64). The Murphi models are
+The same bench runs at BANK_LINES = 64 (make bench-64). Two scripts of the
+project cover what the bench cannot: make four-state runs the elaborated RTL
+in Icarus from unknown flops and macro contents and fails if out_verdict,
+out_err_valid, out_cfg_valid or scan_out is unknown after reset, and make
+scan-flush shifts patterns through every chain of the placed netlists. The Murphi models are
 described in the document on protocol models, and are run by make model.

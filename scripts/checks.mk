@@ -1,0 +1,49 @@
+# ============================================================================
+# checks.mk : four-state reset run and scan chain flush
+# ============================================================================
+
+CHECKS_DIR ?= build/checks
+
+.PHONY: four-state four-state-selftest scan-flush
+.PHONY: scan-flush-cck_bank scan-flush-cck_ingress scan-flush-cck_top scan-flush-assembled
+
+# ----------------------------------------------------------------------------
+# Four-state reset run
+# ----------------------------------------------------------------------------
+four-state:
+	FOUR_STATE_DIR=$(CHECKS_DIR)/four_state scripts/four_state.sh
+
+# A register file model that drops its writes must make the run fail on an
+# unknown verdict, not on a build error
+four-state-selftest:
+	@log=$(CHECKS_DIR)/four_state_lost_write.log; \
+	mkdir -p $(CHECKS_DIR); \
+	if FOUR_STATE_DIR=$(CHECKS_DIR)/four_state_lost_write \
+	   FOUR_STATE_REGFILE=tests/cases/four_state_lost_write.v \
+	   scripts/four_state.sh > $$log 2>&1; then \
+	    echo "four-state-selftest: FAIL: the lost-write model passed ($$log)"; exit 1; \
+	fi; \
+	if grep -q 'FOUR-STATE FAIL' $$log && grep -q 'out_verdict unknown' $$log; then \
+	    echo "four-state-selftest: pass (lost writes seen as unknown verdicts)"; \
+	else \
+	    tail -n 5 $$log; \
+	    echo "four-state-selftest: FAIL: the run failed for another reason ($$log)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Scan chain flush on the placed databases
+# ----------------------------------------------------------------------------
+# The databases are read as they stand and never rebuilt from here. The top's
+# chains run through its partitions, which are flushed first.
+scan-flush: scan-flush-cck_top
+
+scan-flush-cck_bank scan-flush-cck_ingress:
+	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush scripts/scan_flush.sh $(@:scan-flush-%=%)
+
+scan-flush-cck_top: scan-flush-cck_bank scan-flush-cck_ingress
+	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush scripts/scan_flush.sh cck_top
+
+# The top with its partitions' placed netlists in place of their stand-ins
+scan-flush-assembled: scan-flush-cck_bank scan-flush-cck_ingress
+	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush SCAN_FLUSH_PARTITIONS=netlist \
+	    scripts/scan_flush.sh cck_top

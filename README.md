@@ -30,7 +30,8 @@ listed in `signoff/pending`; its items are open until that run.
 | Synthesis and placement of every level at -50 ps or better | closed, on ideal clocks |
 | Clock trees, hold, routing, GDS, views after routing | open |
 | Full sign-off, flat timing, skew, IR drop, power | open |
-| Four-state reset simulation, scan flush of routed netlists | open |
+| Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
+| Scan flush of routed netlists | open |
 | RTL freeze | not declared |
 
 ## Targets and measured results
@@ -62,7 +63,8 @@ clocks, and rest on a typical-only SRAM view, so they are estimates.
 The test command is `make ci`, which `.ci/run` calls. It runs, for each level,
 `signoff run --only lock,design,bench`, the mutation check of the top, the
 flow through placement of cck_bank with its floorplan and scan check, and
-`signoff run --early` on every level. Its last line counts the steps that
+`signoff run --early` on every level, the coverage check, the four-state
+reset run and the bank's scan flush. Its last line counts the steps that
 passed and failed.
 
 | Command | What it does |
@@ -72,6 +74,8 @@ passed and failed.
 | `make model` | the two Murphi models (needs `rumur`, outside CI) |
 | `make cck_bank-place` | synthesis, floorplan and placement of a level (also `-synth`, `-floorplan`) |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
+| `make four-state` | Icarus run from X with X-filled macros: no control output unknown after reset |
+| `make scan-flush` | shifts patterns through every chain of the placed netlists |
 | `make pictures` | layout pictures for runs/ |
 
 Tools used from the machine: `signoff` (the project's sign-off; only SIGNOFF
