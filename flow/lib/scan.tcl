@@ -89,6 +89,12 @@ proc stitch_scan_chains {clock_port heads out_port rise direction lockup} {
 
         set previous [$scan_out getNet]
         $scan_out disconnect
+
+        # The port's old net keeps the port's name, which would give the port
+        # two drivers in a netlist written from here
+        if {$previous ne "NULL" && [$previous getName] eq [$scan_out getName]} {
+            $previous rename "scan_head_$chain"
+        }
         if {$lockup} {
             # Lockup latch, placed next to the last flop until legalised
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
