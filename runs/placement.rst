@@ -86,4 +86,11 @@ and VSS. Each level's repair step now ends with global_connect, and the
 guards pass on all three levels. A trial SDC naming a port that does not
 exist stopped the guard with STA-0366 ("port 'nosuchport*' not found").
 
+The scan flush (make scan-flush) traced and shifted all eight chains of each
+level. On the top it found every scan_out port with two drivers in the
+netlist written from the database: the stitching had moved each port onto its
+chain's tail but left the port's old net under the port's name, feeding the
+first flop of the top's own segment. The stitching now renames that net; the
+rerun gave the same slack at every level, and the flush passes.
+
 Not run: clock trees, hold, routing, mode shift in the flow, IR drop.
