@@ -6,11 +6,12 @@ CCK coherence signature checker: review
 =======
 
 The architecture of the checker was reviewed before design work by engineers
-who had no part in it and who read only the requirements and the plan. They
-worked concrete cases through it and reported faults that they could show.
-A second review of the plan added five cases. Each finding below was fixed in
-the specification, or is a detection limit that the specification now states,
-and each is covered by the test or run named in the last column.
+who had no part in it and who read only the requirements and the
+architecture. They worked concrete cases through it and reported faults that
+they could show. A second review of the architecture added five cases. Each
+finding below was fixed in the specification, or is a detection limit that
+the specification now states, and each is covered by the test or run named
+in the last column.
 
 2 Findings
 ==========
@@ -63,7 +64,7 @@ covers it. Bench runs are named by their plusargs.
    R14   A one-cycle reset lets a verdict from before the    medium    Every level takes its reset from a flop of the      bench test=reset (case S4)
          reset out, because the top leaves reset one cycle             same depth, so all enter and leave reset on one
          before the partitions.                                        edge (specification 12).
-   R15   The plan both writes and does not write a store     low       Every enabled data store is written to the trace    bench test=trace (case S5)
-         with a bad CRC to the trace.                                  whatever its verdict; TYPE events and packets are
+   R15   A store with a bad CRC is both written to the       low       Every enabled data store is written to the trace    bench test=trace (case S5)
+         trace and left out of it, by two of the rules.                whatever its verdict; TYPE events and packets are
                                                                        not (specification 4.3).
    ====  ==================================================  ========  ==================================================  ===========================================

@@ -626,7 +626,7 @@ across both levels is to hold every boundary path to them.
 
 The first synthesis at BANK_LINES = 128 gave 27,390 bank cells, against the
 planned 20,000. Each tracked line costs about 156 cells (17,397 cells at 64
-lines), and BANK_LINES = 81 comes nearest the plan at 19,955 cells, so the
+lines), and BANK_LINES = 81 comes nearest the planned size at 19,955 cells, so the
 window holds 4 x 81 lines of 64 B (20,736 B). The ingress came to about
 32,400 cells, against a planned 25,000, and the top's own logic to about
 4,900, against 9,000. The planned sizes are corrected to those figures, so

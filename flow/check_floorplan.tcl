@@ -29,7 +29,7 @@ if {[catch {
     set level    $::env(LEVEL)
     set ::env(OUT_DIR) $::env(BUILD_DIR)/$level
     source $flow_dir/lib/kit.tcl
-    source $flow_dir/lib/plan.tcl
+    source $flow_dir/lib/outline.tcl
     source $flow_dir/$level/setup.tcl
     if {[info exists ::env(CHECK_SETTINGS)]} {
         foreach {name value} $::env(CHECK_SETTINGS) {

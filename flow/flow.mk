@@ -15,7 +15,7 @@ FLOW_DIGEST := $(PYTHON) $(FLOW_DIR)/lib/digest.py
 FLOW_ENV     = FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(FLOW_BUILD) THREADS=$(THREADS)
 
 # Files that every OpenROAD stage reads
-FLOW_COMMON := $(addprefix $(FLOW_DIR)/lib/,kit.tcl plan.tcl setup.tcl guard.tcl)
+FLOW_COMMON := $(addprefix $(FLOW_DIR)/lib/,kit.tcl outline.tcl setup.tcl guard.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -36,7 +36,7 @@ $(1)-place:     $(FLOW_BUILD)/$(1)/place.odb
 
 $(FLOW_BUILD)/$(1)/synth.digest: FORCE
 	@$(FLOW_DIGEST) $$@ -F $(FILE_LIST) \
-	    $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/lib/plan.tcl \
+	    $(FLOW_DIR)/lib/synth.tcl $(FLOW_DIR)/lib/kit.tcl $(FLOW_DIR)/lib/outline.tcl \
 	    $(FLOW_DIR)/$(1)/setup.tcl
 
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.digest

@@ -7,7 +7,7 @@ set level    $::env(LEVEL)
 set out_dir  $::env(OUT_DIR)
 
 source $flow_dir/lib/kit.tcl
-source $flow_dir/lib/plan.tcl
+source $flow_dir/lib/outline.tcl
 source $flow_dir/lib/guard.tcl
 source $flow_dir/$level/setup.tcl
 
@@ -48,7 +48,7 @@ foreach partition $partitions {
 }
 
 # ----------------------------------------------------------------------------
-# Stage helpers
+# Stage procedures
 # ----------------------------------------------------------------------------
 proc load_stage {stage} {
     read_db $::out_dir/$stage.odb

@@ -10,7 +10,7 @@ set out_dir   $::env(OUT_DIR)
 set file_list $::env(FILE_LIST)
 
 source $flow_dir/lib/kit.tcl
-source $flow_dir/lib/plan.tcl
+source $flow_dir/lib/outline.tcl
 source $flow_dir/$level/setup.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# plan.tcl : die sizes and partition positions
+# outline.tcl : die sizes and partition positions
 # ============================================================================
 
 # Partition origins sit on multiples of 0.192 um in y and 0.432 um in x, so
