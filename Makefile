@@ -12,6 +12,7 @@ LEVELS := cck_bank cck_ingress cck_top
 all: ci
 
 include flow/flow.mk
+include flow/route.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include scripts/checks.mk

@@ -7,26 +7,29 @@ CCK coherence signature checker: runs
 
 Every run that decided something is listed below, failed ones too. Slack is
 at SS in mode func with scan, clock gates, 5% OCV and 30 ps setup
-uncertainty, on ideal clocks (no tree is built yet), so hold, routing
-overflow and DRC counts do not exist yet for any run. Area is the placed
+uncertainty; placement runs are on ideal clocks, and the bank's routing run
+gives hold at FF and the global-route overflow. The DRC count of the stopped
+detailed route is the router's own violation count. Area is the placed
 cell area, macros included. Figures that rest on the macros' typical-only
 views are estimates.
 
 .. table:: Runs
 
-   ====================  ===========  ==========  =========  =========  ====  ========  ====  ===========
-   Run                   Level        Stage       WNS (ps)   TNS (ps)   Hold  Overflow  DRC   Utilization
-   ====================  ===========  ==========  =========  =========  ====  ========  ====  ===========
-   synth-first           all          synthesis   n/a        n/a        n/a   n/a       n/a   n/a
-   sizing                cck_bank     synthesis   n/a        n/a        n/a   n/a       n/a   n/a
-   place-first           cck_ingress  placement   -182       n/a        n/a   n/a       n/a   n/a
-   place-first           cck_top      placement   -121.0     -773.9     n/a   n/a       n/a   82.2%
-   place-fa4693e         cck_bank     placement   +105.6     0.0        n/a   n/a       n/a   52.0%
-   place-fa4693e         cck_ingress  placement   +7.6       0.0        n/a   n/a       n/a   53.3%
-   place-fa4693e         cck_top      placement   +61.6      0.0        n/a   n/a       n/a   81.7%
-   mutants-first         cck_top      function    n/a        n/a        n/a   n/a       n/a   n/a
-   mutants-56ef301       cck_top      function    n/a        n/a        n/a   n/a       n/a   n/a
-   ====================  ===========  ==========  =========  =========  ====  ========  ====  ===========
+   ===============  ===========  ==========  ========  ========  ====  ========  =====  ===========
+   Run              Level        Stage       WNS (ps)  TNS (ps)  Hold  Overflow  DRC    Utilization
+   ===============  ===========  ==========  ========  ========  ====  ========  =====  ===========
+   synth-first      all          synthesis   n/a       n/a       n/a   n/a       n/a    n/a
+   sizing           cck_bank     synthesis   n/a       n/a       n/a   n/a       n/a    n/a
+   place-first      cck_ingress  placement   -182      n/a       n/a   n/a       n/a    n/a
+   place-first      cck_top      placement   -121.0    -773.9    n/a   n/a       n/a    82.2%
+   place-fa4693e    cck_bank     placement   +105.6    0.0       n/a   n/a       n/a    52.0%
+   place-fa4693e    cck_ingress  placement   +7.6      0.0       n/a   n/a       n/a    53.3%
+   place-fa4693e    cck_top      placement   +61.6     0.0       n/a   n/a       n/a    81.7%
+   mutants-first    cck_top      function    n/a       n/a       n/a   n/a       n/a    n/a
+   mutants-56ef301  cck_top      function    n/a       n/a       n/a   n/a       n/a    n/a
+   route-first      cck_bank     global rt.  +0.2      0.0       +8.2  0         n/a    56.9%
+   route-first      cck_bank     detail rt.  n/a       n/a       n/a   0         1,429  56.9%
+   ===============  ===========  ==========  ========  ========  ====  ========  =====  ===========
 
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
 and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts
@@ -40,3 +43,4 @@ from partitions without clock trees (section 3 of the placement record).
 * Sizing at the first synthesis: sizing.rst
 * Placement of every level: placement.rst
 * First mutation run: mutants.rst
+* Clock tree and routing of cck_bank: route-bank.rst

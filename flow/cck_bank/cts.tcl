@@ -1,0 +1,46 @@
+# ============================================================================
+# cts.tcl : cck_bank clock tree and repair at SS and FF
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/corners.tcl
+source $flow_dir/lib/eco.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/clock_tree.tcl
+
+load_stage place
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The memory clock pins hang on gates that are sinks of the register tree,
+# so one tree balances both.
+build_clock_tree
+estimate_parasitics -placement
+detailed_placement
+
+# The port budgets move to the mean register arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_tree cts
+report_corners cts_tree
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Hold takes 10 ps over the SDC's 8 ps uncertainty, because flat timing
+# at the top sees 4 to 6 ps less hold inside a block.
+repair_design
+repair_setup
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_flow_guards
+
+estimate_parasitics -placement
+report_stage cts
+report_corners cts
+save_stage cts

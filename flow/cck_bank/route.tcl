@@ -1,0 +1,45 @@
+# ============================================================================
+# route.tcl : cck_bank global route, antennas and detailed route
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/corners.tcl
+source $flow_dir/lib/eco.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/route.tcl
+
+load_stage cts
+set ::clock_tree_built 1
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+route_globally
+estimate_parasitics -global_routing
+report_corners global_route
+repair_routed
+report_corners global_repair
+check_global_timing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas -iterations 5
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+save_stage global_route
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+route_in_detail
+puts "detailed route: [route_violations] violations"
+
+check_flow_guards
+save_stage route
+
+# Extraction drops the router's patches, so it follows the save
+extract_corners route
+report_stage route
+report_corners route

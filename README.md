@@ -28,7 +28,7 @@ listed in `signoff/pending`; its items are open until that run.
 | Specification, interface, review table, protocol models | closed |
 | RTL at full size, bench and reference model, mutants, coverage | closed for the landing checks |
 | Synthesis and placement of every level at -50 ps or better | closed, on ideal clocks |
-| Clock trees, hold, routing, GDS, views after routing | open |
+| Clock trees, hold, routing, GDS, views after routing | open; the bank has a tree and a global route, its detailed route did not converge |
 | Full sign-off, flat timing, skew, IR drop, power | open |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
 | Scan flush of routed netlists | open |
@@ -54,7 +54,7 @@ clocks, and rest on a typical-only SRAM view, so they are estimates.
 | Scan | eight chains per partition | eight per level (check-floorplan) | placement, commit fa4693e |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, commit 56ef301 |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301 |
-| Hold at FF, skew within 100 ps | | not yet run (no clock tree) | |
+| Skew within 100 ps, hold at FF | | bank alone after its tree: skew 142.7 ps at SS (over), 83.8 ps at FF; hold +8.2 ps at FF at global route; other levels not yet run | runs/route-bank.rst |
 | Static IR drop | 0.75% per partition, 2.25% top | not yet run | |
 | Flat timing at SS and FF | boundary paths within budget | not yet run | |
 
@@ -73,6 +73,7 @@ passed and failed.
 | `make bench` | the testbench's runs in Verilator (`make bench-64` at BANK_LINES = 64) |
 | `make model` | the two Murphi models (needs `rumur`, outside CI) |
 | `make cck_bank-place` | synthesis, floorplan and placement of a level (also `-synth`, `-floorplan`) |
+| `make cck_bank-cts`, `-route`, `-final` | the bank's clock tree, routing, and its GDS and netlist |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make four-state` | Icarus run from X with X-filled macros: no control output unknown after reset |
 | `make scan-flush` | shifts patterns through every chain of the placed netlists |
