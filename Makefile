@@ -16,6 +16,7 @@ include flow/route.mk
 include tb/bench.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/signoff.mk
 
 # ----------------------------------------------------------------------------
 # Packages that the bench, the models and the pictures need
@@ -68,8 +69,10 @@ early-cck_ingress: build/flow/cck_ingress/synth.v
 	signoff run signoff/cck_ingress.toml -j $(THREADS) --early $< \
 	    --out $(SIGNOFF_OUT)/cck_ingress.early
 
-# The top needs its partitions' abstracts and timing views at every corner
-early-cck_top: build/flow/cck_top/synth.v cck_bank-views cck_ingress-views
+# The top needs its partitions' hand-off abstracts and timing views at every
+# corner, which exist only once both partitions are routed; CI therefore
+# leaves this step out, and the full sign-off run covers the top
+early-cck_top: build/flow/cck_top/synth.v cck_bank-handoff-views cck_ingress-handoff-views
 	signoff run signoff/cck_top.toml -j $(THREADS) --early $< \
 	    --out $(SIGNOFF_OUT)/cck_top.early
 
@@ -81,7 +84,7 @@ early-cck_top: build/flow/cck_top/synth.v cck_bank-views cck_ingress-views
 CI_STEPS := function-cck_bank function-cck_ingress function-cck_top \
             mutants-cck_top coverage-cck_top four-state four-state-selftest \
             cck_bank-place check-floorplan-cck_bank scan-flush-cck_bank \
-            early-cck_bank early-cck_ingress early-cck_top
+            early-cck_bank early-cck_ingress
 
 ci:
 	@passed=0; failed=0; \

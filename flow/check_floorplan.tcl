@@ -9,6 +9,9 @@
 set failed 0
 set passed 0
 
+# Specification: at most a quarter of the cells in SLVT
+set slvt_limit 25
+
 proc check {name ok detail} {
     if {$ok} {
         incr ::passed
@@ -37,7 +40,10 @@ if {[catch {
             set $name $value
         }
     }
-    set database $::env(BUILD_DIR)/$level/place.odb
+    # The placed database unless CHECK_STAGE names another (final)
+    set stage place
+    if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+    set database $::env(BUILD_DIR)/$level/$stage.odb
     if {![file readable $database]} { error "cannot read $database" }
     read_db $database
     set block [ord::get_db_block]
@@ -73,8 +79,35 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $used / $core_area}]
 lassign $utilisation_range low high
-check utilisation [expr {$utilisation >= $low && $utilisation <= $high}] \
-    [format "%.1f%% of the core, target %s%% to %s%%" $utilisation $low $high]
+if {$stage eq "place"} {
+    check utilisation [expr {$utilisation >= $low && $utilisation <= $high}] \
+        [format "%.1f%% of the core, target %s%% to %s%%" $utilisation $low $high]
+} else {
+    # Filler cells count as free area after routing
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+    }
+    set utilisation [expr {100.0 * $used / $core_area}]
+    puts [format "info  %-28s %.1f%% of the core at stage %s, started at %s%% to %s%%" \
+        utilisation $utilisation $stage $low $high]
+}
+
+# Threshold voltage share: SLVT at most a quarter of the standard cells
+# (fillers, taps and macros left out)
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL)} $master]} continue
+    incr counted
+    if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+set slvt_share [expr {100.0 * $slvt / max($counted, 1)}]
+check slvt_share [expr {$counted > 0 && $slvt_share <= $slvt_limit}] \
+    [format "%d of %d cells SLVT (%.1f%%), limit %s%%" $slvt $counted $slvt_share $slvt_limit]
 
 # ----------------------------------------------------------------------------
 # Macros: orientation, position and keep-outs
@@ -226,6 +259,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         # Buffers and inverters that repair put on a scan link are walked through
         if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
             set net [[$driver findITerm A] getNet]
+            continue
+        }
+        # So are the lockup latches between clock branches
+        if {[string match DLL* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm D] getNet]
             continue
         }
         if {![dict exists $flops [$driver getName]]} break

@@ -70,21 +70,37 @@ endef
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# Abstract LEF and slow-corner Liberty from the placed partition, each corner
-# in a session of its own
+# Abstract LEF and Liberty at SS, TT and FF, each corner in a session of its
+# own: trial views from the placed partition in trial/, for the top's
+# floorplan and placement, and hand-off views from the routed one, for the
+# top's clock tree, routing and sign-off.
 define flow_views
 
-.PHONY: $(1)-views
-$(1)-views: $(FLOW_BUILD)/$(1)/$(1)_SS.lib
+.PHONY: $(1)-views $(1)-handoff-views
+$(1)-views:         $(FLOW_BUILD)/$(1)/trial/$(1)_SS.lib
+$(1)-handoff-views: $(FLOW_BUILD)/$(1)/$(1)_SS.lib
 
 $(FLOW_BUILD)/$(1)/views.digest: $(FLOW_BUILD)/$(1)/place.odb FORCE
 	@$(FLOW_DIGEST) $$@ $(FLOW_COMMON) $$< constraints/$(1).func.sdc \
 	    $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/$(1)/setup.tcl
 
-$(FLOW_BUILD)/$(1)/$(1)_SS.lib: $(FLOW_BUILD)/$(1)/views.digest
+$(FLOW_BUILD)/$(1)/trial/$(1)_SS.lib: $(FLOW_BUILD)/$(1)/views.digest
 	for corner in FF TT SS; do \
-	    $(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) VIEW_CORNER=$$$$corner \
-	        $(OPENROAD) -exit -no_init -log $$(@D)/views_$$$$corner.log $(FLOW_DIR)/lib/views.tcl \
+	    $(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D)/.. VIEW_STAGE=place VIEW_CORNER=$$$$corner \
+	        $(OPENROAD) -exit -no_init -log $$(@D)/../views_$$$$corner.log $(FLOW_DIR)/lib/views.tcl \
+	        || exit 1; \
+	done
+
+$(FLOW_BUILD)/$(1)/trial/$(1).lef: $(FLOW_BUILD)/$(1)/trial/$(1)_SS.lib
+
+$(FLOW_BUILD)/$(1)/handoff_views.digest: $(FLOW_BUILD)/$(1)/final.odb FORCE
+	@$(FLOW_DIGEST) $$@ $(FLOW_COMMON) $$< $(FLOW_BUILD)/$(1)/final.spef \
+	    constraints/$(1).func.sdc $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/$(1)/setup.tcl
+
+$(FLOW_BUILD)/$(1)/$(1)_SS.lib: $(FLOW_BUILD)/$(1)/handoff_views.digest
+	for corner in FF TT SS; do \
+	    $(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) VIEW_STAGE=final VIEW_CORNER=$$$$corner \
+	        $(OPENROAD) -exit -no_init -log $$(@D)/handoff_views_$$$$corner.log $(FLOW_DIR)/lib/views.tcl \
 	        || exit 1; \
 	done
 
@@ -93,6 +109,8 @@ $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1)_SS.lib
 endef
 
 cck_top_PARTITION_VIEWS := $(foreach partition,cck_bank cck_ingress,\
+    $(FLOW_BUILD)/$(partition)/trial/$(partition).lef $(FLOW_BUILD)/$(partition)/trial/$(partition)_SS.lib)
+cck_top_HANDOFF_VIEWS   := $(foreach partition,cck_bank cck_ingress,\
     $(FLOW_BUILD)/$(partition)/$(partition).lef $(FLOW_BUILD)/$(partition)/$(partition)_SS.lib)
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -107,3 +125,11 @@ check-floorplan: $(addprefix check-floorplan-,$(FLOW_LEVELS))
 
 $(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: $(FLOW_BUILD)/%/place.odb
 	$(FLOW_ENV) LEVEL=$* $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/check_floorplan.tcl
+
+# The same checks on the routed database: pin sides, macros, scan chains and
+# the SLVT share, with utilization reported
+.PHONY: check-final $(addprefix check-final-,$(FLOW_LEVELS))
+check-final: $(addprefix check-final-,$(FLOW_LEVELS))
+
+$(addprefix check-final-,$(FLOW_LEVELS)): check-final-%: $(FLOW_BUILD)/%/final.odb
+	$(FLOW_ENV) LEVEL=$* CHECK_STAGE=final $(OPENROAD) -exit -no_init -no_splash $(FLOW_DIR)/check_floorplan.tcl

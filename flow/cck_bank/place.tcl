@@ -11,7 +11,7 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 save_stage global_place
 
 # ----------------------------------------------------------------------------

@@ -30,7 +30,7 @@ proc band_y {slice} {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density   0.62
+set place_density   0.58
 set scan_row_rise   2.7
 set scan_lockup     1
 set scan_direction  loop

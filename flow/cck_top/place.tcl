@@ -12,7 +12,7 @@ read_constraints
 # Global placement
 # ----------------------------------------------------------------------------
 source $flow_dir/$level/clock.tcl
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 save_stage global_place
 
 # ----------------------------------------------------------------------------

@@ -6,6 +6,28 @@
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root    BUFx12_ASAP7_75t_R
 
+# A gate that drives a memory's clock pin gets this size; ICGx1 gave the
+# register files' clock pins 381 ps of slew against the 320 ps limit.
+set memory_gate_cell ICGx3_ASAP7_75t_R
+
+proc size_memory_clock_gates {} {
+    set sized 0
+    set master [[ord::get_db] findMaster $::memory_gate_cell]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        foreach term [$net getITerms] {
+            if {[[[$term getInst] getMaster] isBlock]} {
+                $inst swapMaster $master
+                incr sized
+                break
+            }
+        }
+    }
+    utl::info FLW 40 "$sized memory clock gates sized to $::memory_gate_cell."
+}
+
 proc build_clock_tree {} {
     clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
         -buf_list $::clock_buffers -root_buf $::clock_root

@@ -24,6 +24,7 @@ foreach file $cell_lefs {
 foreach macro $macros {
     read_lef $lef_dir/$macro.lef
 }
+# Partitions by their hand-off views, from routing
 foreach partition $partitions {
     read_lef $::env(BUILD_DIR)/$partition/$partition.lef
 }
@@ -70,6 +71,10 @@ proc read_constraints {} {
     source $::platform/setRC.tcl
     # The platform estimates clock wires at 51 ohm/um, M5 has 19
     set_wire_rc -clock -layer M5
+    # The kit sets no fanout limit. Without one, repair left the scan enable
+    # and some decoded selects as nets of 100 to 200 pins, which the detailed
+    # router warned of (DRT-0120) and took most of its time on.
+    set_max_fanout $::flow_max_fanout [current_design]
     foreach {layer resistance} $::extra_layer_resistance {
         set_layer_rc -layer $layer -resistance $resistance
     }

@@ -58,3 +58,6 @@ set scan_cell     SDFHx1_ASAP7_75t_R
 set lockup_cell   DLLx1_ASAP7_75t_R
 set tap_cell      TAPCELL_ASAP7_75t_R
 set site          asap7sc7p5t
+
+# Fanout limit that the flow's repair works to (the kit sets none)
+set flow_max_fanout 24

@@ -56,6 +56,7 @@ proc stitch_scan_chains {clock_port heads out_port rise direction lockup} {
     set latch_master [[ord::get_db] findMaster $::lockup_cell]
     set units [$block getDbUnitsPerMicron]
     set lengths {}
+    set branch_latches 0
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $total / $chains}]
@@ -74,10 +75,28 @@ proc stitch_scan_chains {clock_port heads out_port rise direction lockup} {
             set order [snake $stripe $rise $units $direction]
         }
 
+        set order [group_by_clock $order]
+
+        # A hop between flops on different clock nets passes a lockup latch
+        # on the launching flop's clock, which holds the bit until that
+        # clock falls, so that the skew between gated branches needs no
+        # hold buffers in shift
         set scan_out [$block findBTerm "$out_port\[$chain\]"]
         set net [lindex $heads $chain]
+        set previous_clock ""
         foreach flop $order {
             set inst [lindex $flop 0]
+            set clock_net [[$inst findITerm CLK] getNet]
+            if {$previous_clock ne "" && $clock_net ne $previous_clock} {
+                set latch [odb::dbInst_create $block $latch_master "scan_branch_lockup_$branch_latches"]
+                [$latch findITerm D] connect $net
+                [$latch findITerm CLK] connect $previous_clock
+                set net [odb::dbNet_create $block "scan_branch_link_$branch_latches"]
+                [$latch findITerm Q] connect $net
+                $latch setLocation {*}$previous_location
+                $latch setPlacementStatus PLACED
+                incr branch_latches
+            }
             [$inst findITerm SI] connect $net
             set output [$inst findITerm QN]
             set net [$output getNet]
@@ -85,6 +104,8 @@ proc stitch_scan_chains {clock_port heads out_port rise direction lockup} {
                 set net [odb::dbNet_create $block "scan_link_[$inst getName]"]
                 $output connect $net
             }
+            set previous_clock $clock_net
+            set previous_location [$inst getLocation]
         }
 
         set previous [$scan_out getNet]
@@ -112,6 +133,31 @@ proc stitch_scan_chains {clock_port heads out_port rise direction lockup} {
         lappend lengths [llength $order]
     }
     utl::info FLW 2 "Stitched $total flops into $chains chains of [join $lengths {, }]."
+    utl::info FLW 3 "$branch_latches lockup latches between clock branches."
+}
+
+# The flops of one chain in runs by clock net: each net's flops keep their
+# order along the snake, and the runs follow each other by their mean place
+# on it
+proc group_by_clock {order} {
+    set runs {}
+    set index 0
+    foreach flop $order {
+        set clock_net [[[lindex $flop 0] findITerm CLK] getNet]
+        dict lappend runs $clock_net [list $index $flop]
+        incr index
+    }
+    set keyed {}
+    dict for {clock_net members} $runs {
+        set sum 0
+        foreach member $members { incr sum [lindex $member 0] }
+        lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set grouped {}
+    foreach run [lsort -real -index 0 $keyed] {
+        foreach member [lindex $run 1] { lappend grouped [lindex $member 1] }
+    }
+    return $grouped
 }
 
 # Flops ({inst x y}) in rows of rise um, run east and west in turn, from the

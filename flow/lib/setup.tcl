@@ -24,8 +24,14 @@ foreach file $cell_lefs {
 foreach macro $macros {
     read_lef $lef_dir/$macro.lef
 }
+# Partitions by their trial views, from placement, and by their hand-off
+# views when the level's own hand-off views are written
+set partition_view_dir trial
+if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) eq "final"} {
+    set partition_view_dir .
+}
 foreach partition $partitions {
-    read_lef $::env(BUILD_DIR)/$partition/$partition.lef
+    read_lef $::env(BUILD_DIR)/$partition/$partition_view_dir/$partition.lef
 }
 
 # ----------------------------------------------------------------------------
@@ -44,7 +50,7 @@ foreach file [kit_macro_liberty $macros] {
     read_liberty $file
 }
 foreach partition $partitions {
-    read_liberty $::env(BUILD_DIR)/$partition/${partition}_$corner.lib
+    read_liberty $::env(BUILD_DIR)/$partition/$partition_view_dir/${partition}_$corner.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -69,6 +75,10 @@ proc read_constraints {} {
     source $::platform/setRC.tcl
     # The platform estimates clock wires at 51 ohm/um, M5 has 19
     set_wire_rc -clock -layer M5
+    # The kit sets no fanout limit. Without one, repair left the scan enable
+    # and some decoded selects as nets of 100 to 200 pins, which the detailed
+    # router warned of (DRT-0120) and took most of its time on.
+    set_max_fanout $::flow_max_fanout [current_design]
     foreach {layer resistance} $::extra_layer_resistance {
         set_layer_rc -layer $layer -resistance $resistance
     }

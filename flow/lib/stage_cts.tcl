@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : cck_bank clock tree and repair at SS and FF
+# stage_cts.tcl : clock tree and repair at SS and FF, for every level
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/corners.tcl
@@ -13,8 +13,15 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The memory clock pins hang on gates that are sinks of the register tree,
-# so one tree balances both.
+# A memory's clock gate is a sink of the register tree, so one tree balances
+# flops and memory clock pins. The gate drives the macro's clock pin alone
+# and is sized for that pin's slew limit first.
+size_memory_clock_gates
+set balance_hook $flow_dir/$level/clock_balance.tcl
+if {[file exists $balance_hook]} {
+    source $balance_hook
+    split_clock_groups
+}
 build_clock_tree
 estimate_parasitics -placement
 detailed_placement
@@ -22,6 +29,9 @@ detailed_placement
 # The port budgets move to the mean register arrival
 set ::clock_tree_built 1
 read_constraints
+if {[file exists $balance_hook]} {
+    balance_clock_groups
+}
 estimate_parasitics -placement
 report_clock_tree cts
 report_corners cts_tree

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : cck_bank global route, antennas and detailed route
+# stage_route.tcl : global route, antennas and detailed route of a level
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/corners.tcl

@@ -1,0 +1,108 @@
+# ============================================================================
+# signoff.mk : hand-off views, flat timing and the full sign-off run
+# ============================================================================
+
+SIGNOFF_DIR ?= build/signoff
+HANDOFF_DIR ?= build/handoff
+
+.PHONY: handoff signoff flat-timing flat-timing-selftest
+.PHONY: $(addprefix signoff-,$(LEVELS)) $(addprefix handoff-,$(LEVELS))
+.PHONY: scan-flush-final $(addprefix scan-flush-final-,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Hand-off views of each level
+# ----------------------------------------------------------------------------
+# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
+# both modes, copied into one folder per level
+handoff: $(addprefix handoff-,$(LEVELS))
+
+$(addprefix handoff-,$(LEVELS)): handoff-%: $(FLOW_BUILD)/%/final.gds $(FLOW_BUILD)/%/%_SS.lib
+	@mkdir -p $(HANDOFF_DIR)/$*
+	cp $(FLOW_BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(FLOW_BUILD)/$*/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(FLOW_BUILD)/$*/final.spef $(HANDOFF_DIR)/$*/$*.spef
+	cp $(FLOW_BUILD)/$*/$*.lef $(HANDOFF_DIR)/$*/$*.lef
+	for corner in SS TT FF; do cp $(FLOW_BUILD)/$*/$*_$$corner.lib $(HANDOFF_DIR)/$*/; done
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_DIR)/$*/
+	@ls -l $(HANDOFF_DIR)/$*
+
+# The top's views come from its routed database like the partitions'
+$(eval $(call flow_views,cck_top))
+
+# ----------------------------------------------------------------------------
+# The sign-off command at each level, in every mode and corner
+# ----------------------------------------------------------------------------
+signoff-cck_bank signoff-cck_ingress: signoff-%: $(FLOW_BUILD)/%/final.gds
+	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$*
+
+signoff-cck_top: $(FLOW_BUILD)/cck_top/final.gds $(cck_top_HANDOFF_VIEWS)
+	signoff run signoff/cck_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/cck_top
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels, at SS (setup) and FF (hold)
+# ----------------------------------------------------------------------------
+FLAT_DIR := build/checks/flat_timing
+# It reads the netlists and parasitics that the sign-off runs left
+FLAT_INPUTS = $(foreach level,$(LEVELS),$(SIGNOFF_DIR)/$(level)/layout/final.v)
+
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; for corner in SS FF; do \
+	    CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/$$corner.rpt \
+	        timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	        > $(FLAT_DIR)/$$corner.log 2>&1; \
+	    status=$$?; tail -n 3 $(FLAT_DIR)/$$corner.log; \
+	    [ $$status -eq 0 ] || { echo "flat-timing $$corner: FAIL (exit $$status, $(FLAT_DIR)/$$corner.log)"; failed=1; }; \
+	done; [ $$failed -eq 0 ]
+
+# A slow ingress (every cell 1.5 times slower at SS) must miss its budgets
+flat-timing-selftest: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@if CORNER=SS SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/selftest.rpt \
+	    FLAT_EXTRA_SDC=tests/cases/flat_timing_slow_ingress.sdc \
+	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/selftest.log 2>&1; then \
+	    echo "flat-timing-selftest: FAIL: the slow ingress passed"; exit 1; \
+	elif grep -q 'FAIL  u_ingress' $(FLAT_DIR)/selftest.log; then \
+	    echo "flat-timing-selftest: pass (the slow ingress misses its budgets)"; \
+	else \
+	    tail -n 5 $(FLAT_DIR)/selftest.log; echo "flat-timing-selftest: FAIL: failed for another reason"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Scan flush of the routed netlists
+# ----------------------------------------------------------------------------
+scan-flush-final: scan-flush-final-cck_top
+
+scan-flush-final-cck_bank scan-flush-final-cck_ingress: scan-flush-final-%: $(FLOW_BUILD)/%/final.odb
+	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush_final SCAN_FLUSH_DATABASE=$< scripts/scan_flush.sh $*
+
+scan-flush-final-cck_top: $(FLOW_BUILD)/cck_top/final.odb scan-flush-final-cck_bank scan-flush-final-cck_ingress
+	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush_final SCAN_FLUSH_DATABASE=$< scripts/scan_flush.sh cck_top
+
+# ----------------------------------------------------------------------------
+# Full sign-off: every level rebuilt to GDS, the command at every level and
+# the project's own checks. Each step runs even when an earlier one failed;
+# the summary lists them.
+# ----------------------------------------------------------------------------
+SIGNOFF_STEPS := cck_bank-final cck_ingress-final handoff-cck_bank handoff-cck_ingress \
+                 cck_top-final handoff-cck_top \
+                 signoff-cck_bank signoff-cck_ingress signoff-cck_top \
+                 flat-timing flat-timing-selftest scan-flush-final \
+                 check-final-cck_bank check-final-cck_ingress check-final-cck_top \
+                 four-state four-state-selftest
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR); summary=$(SIGNOFF_DIR)/summary.txt; \
+	echo "make signoff at $$(git rev-parse --short HEAD) $$(date -u +%FT%TZ)" > $$summary; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=pass; \
+	    else \
+	        failed=$$((failed + 1)); result=FAIL; \
+	    fi; \
+	    printf "%-28s %-5s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $$summary; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed" | tee -a $$summary; \
+	[ $$failed -eq 0 ]
