@@ -747,3 +747,13 @@ in Icarus from unknown flops and macro contents and fails if out_verdict,
 out_err_valid, out_cfg_valid or scan_out is unknown after reset, and make
 scan-flush shifts patterns through every chain of the placed netlists. The Murphi models are
 described in the document on protocol models, and are run by make model.
+
+19 RTL freeze
+=============
+
+The RTL is frozen at commit fa4693e: no file under rtl/ has changed since,
+and the first full pass through routing and sign-off (recorded in the run
+records) called for no RTL change. From the freeze on, an RTL change needs a
+reason from a run report, a review finding or a failing test, named in its
+commit message, and the coverage check (90% of lines and of branches) runs
+in CI beside the bench and the mutation check.

@@ -106,16 +106,22 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd $side]] < 0} { fail "negative $check
 # ----------------------------------------------------------------------------
 # Clock arrival at each copy's registers
 # ----------------------------------------------------------------------------
-# Mean arrival at the active edge of every register clock pin in a copy, as
-# the budgets count it; macros are left out as the budgets leave them out.
+# Arrival of the active edge at every register clock pin, midway between its
+# early and late arrival (the derates widen both alike), by the same
+# measure as the port budgets' mean. Clock gates and memories are left out,
+# as the budgets leave them out.
 proc clock_arrivals {} {
+    sta::worst_slack_cmd max
     set arrivals {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property [get_lib_cells -of_objects $cell] is_memory] == 1} continue
+        set lib_cell [get_full_name [get_lib_cells -of_objects $cell]]
+        if {[regexp {fakeram|fakeregfile|ICG} $lib_cell]} continue
+        set vertex [lindex [$pin vertices] 0]
+        set found [::clock_arrival::at_vertex $vertex rise]
+        if {![dict exists $found clk]} continue
+        set time [sta::time_sta_ui [lindex [dict get $found clk] 1]]
         set name [get_full_name $pin]
-        set time [get_property $pin arrival_max_rise]
-        if {$time eq "" || $time eq "INF"} continue
         set copy top
         if {[regexp {^(u_ingress|u_bank[0-3])/} $name -> prefix]} { set copy $prefix }
         dict lappend arrivals $copy $time
@@ -210,21 +216,24 @@ foreach {copy level} $copies {
 # ----------------------------------------------------------------------------
 # Skew across the hierarchy
 # ----------------------------------------------------------------------------
-# report_clock_skew gives the worst skew between registers that talk to each
-# other; the spread of all register arrivals is printed beside it.
-sta::redirect_string_begin
-report_clock_skew -$check -digits 1
-set text [sta::redirect_string_end]
-if {![regexp {(-?[0-9.]+)\s+(setup|hold) skew} $text -> skew]} {
-    give_up "report_clock_skew gave no skew line:\n$text"
-}
+# Skew is the spread of the registers' clock arrivals over the whole design,
+# both levels together, against the specification's 100 ps. OpenSTA's
+# report_clock_skew is printed beside it: it also counts clock gates'
+# enable checks and the derates' early and late widening, so it is not the
+# figure held to the limit.
 set all {}
 dict for {copy times} $arrivals { lappend all {*}$times }
 set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+sta::redirect_string_begin
+report_clock_skew -$check -digits 1
+set text [sta::redirect_string_end]
+if {![regexp {(-?[0-9.]+)\s+(setup|hold) skew} $text -> sta_skew]} {
+    give_up "report_clock_skew gave no skew line:\n$text"
+}
 say ""
-say [format "skew    %s skew %.1f ps between registers in a path, limit %.0f; arrivals spread %.1f ps" \
-    $check $skew $skew_limit $spread]
-if {abs($skew) > $skew_limit} { fail [format "%s skew %.1f ps over %.0f" $check $skew $skew_limit] }
+say [format "skew    register clock arrivals spread %.1f ps over %d registers, limit %.0f (report_clock_skew -%s: %.1f)" \
+    $spread [llength $all] $skew_limit $check $sta_skew]
+if {$spread > $skew_limit} { fail [format "skew %.1f ps over %.0f" $spread $skew_limit] }
 
 # ----------------------------------------------------------------------------
 # Worst paths

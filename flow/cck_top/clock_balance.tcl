@@ -11,7 +11,6 @@
 # bring them to the latest.
 
 set clock_group_head  BUFx4_ASAP7_75t_R
-set clock_group_delay BUFx2_ASAP7_75t_R
 
 # Insertion delay of a routed partition at a corner, from its final clock
 # report ("SS   insertion_ps   456.3")
@@ -77,31 +76,24 @@ proc clock_group_latencies {corner} {
         set net [$block findNet clock_group_${group}_net]
         if {$net eq "NULL"} { utl::error FLW 53 "No clock group net for $group." }
     }
+    sta::worst_slack_cmd max
     # Partitions: clock pin arrival plus their own insertion
     foreach partition {cck_bank cck_ingress} {
         set times {}
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne $partition} continue
-            set pin [get_pins [$inst getName]/clk]
-            lappend times [expr {[get_property -corner $corner $pin arrival_max_rise] + [partition_insertion $partition $corner]}]
+            lappend times [expr {[clock_pin_arrival [$inst getName]/clk $corner] + [partition_insertion $partition $corner]}]
         }
         dict set latencies $partition [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
-    # The top's own registers
-    set times {}
-    foreach pin [all_registers -clock_pins] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[$inst getMaster] isBlock]} continue
-        lappend times [get_property -corner $corner $pin arrival_max_rise]
-    }
-    dict set latencies own [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    # The top's own registers, by the mean that the port budgets use
+    dict set latencies own [mean_clock_arrival clk $corner]
     return $latencies
 }
 
 # After the tree: delay buffers after the heads of the early groups
 proc balance_clock_groups {} {
     set block [ord::get_db_block]
-    set delay_master [[ord::get_db] findMaster $::clock_group_delay]
     for {set round 1} {$round <= 3} {incr round} {
         estimate_parasitics -placement
         set latencies [clock_group_latencies SS]
@@ -113,22 +105,8 @@ proc balance_clock_groups {} {
             set count [expr {int(($latest - $latency) / 20.0)}]
             if {$count < 1} continue
             set head [$block findInst clock_group_$group]
-            set input_net [[$head findITerm A] getNet]
-            lassign [$head getLocation] x y
-            for {set index 0} {$index < $count} {incr index} {
-                set name clock_group_${group}_delay_[incr ::clock_group_delays]
-                set buffer [odb::dbInst_create $block $delay_master $name]
-                set net [odb::dbNet_create $block ${name}_net]
-                $net setSigType CLOCK
-                [$buffer findITerm A] connect $input_net
-                [$buffer findITerm Y] connect $net
-                [$head findITerm A] disconnect
-                [$head findITerm A] connect $net
-                set input_net $net
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                incr added
-            }
+            delay_clock_pin [$head findITerm A] $count clock_group_${group}_delay
+            incr added $count
         }
         if {$added == 0} break
         global_connect
@@ -140,4 +118,3 @@ proc balance_clock_groups {} {
         utl::info FLW 55 "Clock groups at $corner: [dict map {group value} $latencies {format %.1f $value}]"
     }
 }
-set clock_group_delays 0

@@ -35,6 +35,133 @@ proc build_clock_tree {} {
 }
 
 # ----------------------------------------------------------------------------
+# Balance of the clock gates' branches
+# ----------------------------------------------------------------------------
+# The tree builder puts the clock gates on one tree of their own and the
+# ungated registers on another (below clkbuf_regs_*), and balances the gates'
+# clock pins, not the registers behind them. In the bank its tree of 96
+# gates, clustered four at a time, spread the branches' mean arrivals over
+# 390 to 473 ps at SS while each branch stayed within 6 ps: 151 ps of skew.
+# Each branch that comes early gets delay buffers ahead of its gate's clock
+# pin (or ahead of the register tree's root), up to the latest branch of
+# registers. Partitions at the top are left to the level's own balancing.
+set clock_delay_cell BUFx2_ASAP7_75t_R
+# A BUFx2 ahead of a gate added 23 ps at SS in the bank (22.8 to 29.9 over
+# 51 branches)
+set clock_delay_step 23.0
+
+# Clock arrival at a pin at one corner, in ps, midway between early and late
+proc clock_pin_arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $found clk $corner]} { utl::error FLW 56 "No clock arrival at $pin at $corner." }
+    return [sta::time_sta_ui [dict get $found clk $corner]]
+}
+
+# count delay buffers ahead of the instance pin; each takes the pin's net and
+# drives the next
+proc delay_clock_pin {iterm count prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_delay_cell]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set name ${prefix}_[incr ::clock_delay_count]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+set clock_delay_count 0
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The pin where a sink's branch can be delayed: the clock pin of the gate
+# above it, or the input of the register tree's root; "" for neither
+proc clock_branch_pin {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return [$driver findITerm CLK] }
+        if {[string match clkbuf_regs_* [$driver getName]]} { return [$driver findITerm A] }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# {branch pin name {iterm ITERM times {SS arrivals}}} over the register and
+# memory clock pins, partitions left out
+proc clock_branches {} {
+    sta::worst_slack_cmd max
+    set iterms {}
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] getName] in $::partitions} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set branch [clock_branch_pin $iterm]
+        if {$branch eq ""} continue
+        set key [[$branch getInst] getName]/[[$branch getMTerm] getName]
+        dict set iterms $key $branch
+        dict lappend times $key [clock_pin_arrival [get_full_name $pin] SS]
+    }
+    set branches {}
+    dict for {key iterm} $iterms {
+        dict set branches $key [dict create iterm $iterm times [dict get $times $key]]
+    }
+    return $branches
+}
+
+proc balance_clock_gates {} {
+    set target ""
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set branches [clock_branches]
+        if {[dict size $branches] < 2} {
+            utl::info FLW 41 "[dict size $branches] clock branch, nothing to balance."
+            return
+        }
+        # The latest branch of more than one sink at the start sets the
+        # target; a memory's own gate drives one clock pin
+        set low 1e9
+        set high 0
+        dict for {key branch} $branches {
+            set time [mean [dict get $branch times]]
+            set low [expr {min($low, $time)}]
+            if {[llength [dict get $branch times]] > 1} { set high [expr {max($high, $time)}] }
+        }
+        if {$target eq ""} { set target $high }
+        set added 0
+        set delayed 0
+        dict for {key branch} $branches {
+            set count [expr {int(($target - [mean [dict get $branch times]]) / $::clock_delay_step + 0.5)}]
+            if {$count < 1} continue
+            delay_clock_pin [dict get $branch iterm] $count clock_branch_delay
+            incr added $count
+            incr delayed
+        }
+        utl::info FLW 42 [format "Round %d at SS: %d branches, means %.1f to %.1f ps, target %.1f; %d delay buffers on %d branches." \
+            $round [dict size $branches] $low $high $target $added $delayed]
+        if {$added == 0} break
+        global_connect
+        detailed_placement
+    }
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Insertion delay and skew
 # ----------------------------------------------------------------------------
 # Insertion delay is the mean arrival at the register clock pins, as the

@@ -22,16 +22,19 @@ proc route_globally {} {
     global_route -congestion_report_file $::out_dir/route_congestion.rpt -verbose
 }
 
-# Repairs move and add cells, so the guides are redone around them
+# Repairs move and add cells, so the guides are redone after them, by a
+# whole global route: the incremental route after the bank's repair (138
+# hold endpoints) stopped with GRT-0232, congestion too high, although the
+# first route had ended with no overflow, since it does not run the extra
+# iterations that clear overflow.
 proc repair_routed {} {
     estimate_parasitics -global_routing
     repair_design
     repair_setup
     repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-    global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::out_dir/route_congestion_repair.rpt
     global_connect
+    global_route -congestion_report_file $::out_dir/route_congestion_repair.rpt -verbose
     estimate_parasitics -global_routing
 }
 

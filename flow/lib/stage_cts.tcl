@@ -29,6 +29,7 @@ detailed_placement
 # The port budgets move to the mean register arrival
 set ::clock_tree_built 1
 read_constraints
+balance_clock_gates
 if {[file exists $balance_hook]} {
     balance_clock_groups
 }
