@@ -84,7 +84,7 @@ early-cck_top: build/flow/cck_top/synth.v cck_bank-handoff-views cck_ingress-han
 CI_STEPS := function-cck_bank function-cck_ingress function-cck_top \
             mutants-cck_top coverage-cck_top four-state four-state-selftest \
             cck_bank-place check-floorplan-cck_bank scan-flush-cck_bank \
-            early-cck_bank early-cck_ingress
+            early-cck_bank early-cck_ingress power-sources power-sources-selftest
 
 ci:
 	@passed=0; failed=0; \

@@ -709,7 +709,11 @@ drop grows with the current density and with the square of the pitch, so at
 2.4 W/mm2 a 50 um pitch gives about 2.0% and a 40 um pitch about 1.3%. Each
 rail's bumps are therefore placed 40 um apart, with source points under a
 16 um pad, on M9 straps of 1.6 um, M8 straps of 1.6 um and M7 straps of
-0.544 um. These figures are estimates until the top's drop is run.
+0.544 um. M8 and M9 straps stand in VDD and VSS pairs every 20 um, so that
+VDD bumps sit on every second VDD strap and VSS bumps on the VSS straps
+between them, in rows 20 um apart; each pad feeds its strap at three points
+6 um apart, which the sign-off configuration of the top lists as its supply
+sources. These figures are estimates until the top's drop is run.
 
 18 Verification
 ===============

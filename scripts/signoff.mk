@@ -84,9 +84,24 @@ scan-flush-final-cck_top: $(FLOW_BUILD)/cck_top/final.odb scan-flush-final-cck_b
 # the project's own checks. Each step runs even when an earlier one failed;
 # the summary lists them.
 # ----------------------------------------------------------------------------
-SIGNOFF_STEPS := cck_bank-final cck_ingress-final handoff-cck_bank handoff-cck_ingress \
+# The two partitions are built side by side at seven threads each, and
+# their sign-off runs too
+PARTITION_THREADS ?= 7
+
+.PHONY: partitions-final signoff-partitions
+partitions-final:
+	$(MAKE) --no-print-directory -j2 cck_bank-final cck_ingress-final THREADS=$(PARTITION_THREADS)
+
+signoff-partitions:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-cck_bank THREADS=$(PARTITION_THREADS) > $(SIGNOFF_DIR)/cck_bank.out 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory signoff-cck_ingress THREADS=$(PARTITION_THREADS) > $(SIGNOFF_DIR)/cck_ingress.out 2>&1 & ingress=$$!; \
+	wait $$bank || status=1; wait $$ingress || status=1; \
+	tail -n 3 $(SIGNOFF_DIR)/cck_bank.out $(SIGNOFF_DIR)/cck_ingress.out; exit $$status
+
+SIGNOFF_STEPS := partitions-final handoff-cck_bank handoff-cck_ingress \
                  cck_top-final handoff-cck_top \
-                 signoff-cck_bank signoff-cck_ingress signoff-cck_top \
+                 signoff-partitions signoff-cck_top \
                  flat-timing flat-timing-selftest scan-flush-final \
                  check-final-cck_bank check-final-cck_ingress check-final-cck_top \
                  four-state four-state-selftest
@@ -106,3 +121,16 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed" | tee -a $$summary; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# The top's supply source points against their generator
+# ----------------------------------------------------------------------------
+.PHONY: power-sources power-sources-selftest
+power-sources:
+	$(PYTHON) scripts/power_sources.py --check signoff/cck_top.toml
+
+# A copy with one point moved off its strap must be refused
+power-sources-selftest:
+	@if $(PYTHON) scripts/power_sources.py --check tests/cases/power_sources_moved.toml; then \
+	    echo "power-sources-selftest: FAIL: a moved point passed"; exit 1; \
+	else echo "power-sources-selftest: pass (the moved point is refused)"; fi

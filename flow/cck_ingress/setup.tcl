@@ -36,6 +36,21 @@ set scan_lockup     1
 set scan_direction  loop
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The ingress is 78.6 um wide and 203.9 um tall, and its slices' events
+# meet in the seen table and the ordering checks, so its wires run mostly
+# north and south. With the levels' common adjustments, its first global
+# route used 98.7% of M3 and 82.2% of M5 (77,087 and 34,099 overflowing
+# edges) against 57.1%, 53.6% and 31.2% of M2, M4 and M6, and its extra
+# iterations did not converge. The vertical layers keep less in reserve
+# here: M3 0.15 and M5 0.1, about 0.8 and 0.68 of their tracks at that
+# demand. Detailed routing stops after 30 passes, so that the level reaches
+# its GDS with whatever violations remain listed.
+set routing_adjustments  {M2 0.5 M3 0.15 M4 0.3 M5 0.1 M6 0.2}
+set route_end_iterations 30
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 set utilisation_range {50 58}

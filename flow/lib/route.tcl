@@ -7,34 +7,76 @@
 # left 1,000 spacing and short violations on M3 and M4 in its densest
 # stripe; at 0.45 the bank's global route needed 26 extra iterations and the
 # incremental route after repair failed (GRT-0232).
-set routing_adjustments {M2 0.5 M3 0.35 M4 0.3 M5 0.2 M6 0.2}
+# A level's setup may set its own, and its own limit on detailed-route
+# iterations.
+if {![info exists routing_adjustments]} {
+    set routing_adjustments {M2 0.5 M3 0.35 M4 0.3 M5 0.2 M6 0.2}
+}
+if {![info exists route_end_iterations]} {
+    set route_end_iterations 64
+}
 
-# Global-route limits past which detailed routing does not start (ps)
-set route_setup_floor -50
-set route_hold_floor  -10
+# Global-route limits past which detailed routing does not start (ps, and
+# overflowing g-cell edges in the congestion report)
+set route_setup_floor    -50
+set route_hold_floor     -10
+set route_overflow_limit 100
 
+# Global routing ends with some overflow allowed: the detailed router clears
+# a few overflowing edges, and its violation count is the judge. Past
+# route_overflow_limit the stage stops before detailed routing.
 proc route_globally {} {
     set_routing_layers -signal [join $::routing_layers -] -clock M4-[lindex $::routing_layers 1]
     foreach {layer adjustment} $::routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     pin_access
-    global_route -congestion_report_file $::out_dir/route_congestion.rpt -verbose
+    # The router writes no report when nothing overflows
+    file delete -force $::out_dir/route_congestion.rpt $::out_dir/route_congestion_repair.rpt
+    global_route -congestion_report_file $::out_dir/route_congestion.rpt -verbose -allow_congestion
+    check_overflow route_congestion.rpt
 }
 
-# Repairs move and add cells, so the guides are redone after them, by a
-# whole global route: the incremental route after the bank's repair (138
-# hold endpoints) stopped with GRT-0232, congestion too high, although the
-# first route had ended with no overflow, since it does not run the extra
-# iterations that clear overflow.
+# Overflowing g-cell edges that a congestion report lists
+proc route_overflow {report} {
+    set file $::out_dir/$report
+    if {![file exists $file]} { return 0 }
+    set channel [open $file]
+    set count 0
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $channel
+    return $count
+}
+
+proc check_overflow {report} {
+    set count [route_overflow $report]
+    utl::info FLW 31 "Global route: $count overflowing g-cells in $report."
+    if {$count > $::route_overflow_limit} {
+        save_stage global_route
+        utl::error FLW 32 "Global route: $count overflowing g-cells, over $::route_overflow_limit; detailed routing not started."
+    }
+}
+
+# Repairs move and add cells, so the guides are redone around them. The
+# incremental route after the bank's repair (138 hold endpoints) stopped
+# with GRT-0232, congestion too high, although the first route had ended
+# with no overflow. A whole route after the repair cleared that, but its 50
+# extra iterations detoured nets so far that setup went from +5.6 to -68.7
+# ps. The incremental route therefore stays, with its overflow allowed and
+# gated as the first route's is.
 proc repair_routed {} {
     estimate_parasitics -global_routing
     repair_design
     repair_setup
     repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+    global_route -start_incremental
     detailed_placement
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::out_dir/route_congestion_repair.rpt
+    check_overflow route_congestion_repair.rpt
     global_connect
-    global_route -congestion_report_file $::out_dir/route_congestion_repair.rpt -verbose
     estimate_parasitics -global_routing
 }
 
@@ -59,12 +101,12 @@ proc check_global_timing {} {
 # ----------------------------------------------------------------------------
 # Layers are those that route_globally set
 proc route_in_detail {} {
-    detailed_route -output_drc $::out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $::out_dir/route_drc.rpt -droute_end_iter $::route_end_iterations -verbose 1
 
     # Antenna repair costs another routing pass only when it adds diodes
     if {[check_antennas -report_file $::out_dir/route_antennas.rpt] > 0} {
         if {[repair_antennas]} {
-            detailed_route -output_drc $::out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+            detailed_route -output_drc $::out_dir/route_drc.rpt -droute_end_iter $::route_end_iterations -verbose 1
         }
     }
 }

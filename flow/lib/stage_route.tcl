@@ -24,7 +24,10 @@ check_global_timing
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas -iterations 5
+# The kit has no diode cell (GRT-0246), so antennas are checked after
+# detailed routing only; repair_antennas here did nothing and, after a
+# global route that ended with overflow allowed, left no routes for the
+# parasitic estimate (EST-0005).
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
