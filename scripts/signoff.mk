@@ -76,8 +76,10 @@ scan-flush-final: scan-flush-final-cck_top
 scan-flush-final-cck_bank scan-flush-final-cck_ingress: scan-flush-final-%: $(FLOW_BUILD)/%/final.odb
 	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush_final SCAN_FLUSH_DATABASE=$< scripts/scan_flush.sh $*
 
+# The routed top with its partitions' routed netlists in place
 scan-flush-final-cck_top: $(FLOW_BUILD)/cck_top/final.odb scan-flush-final-cck_bank scan-flush-final-cck_ingress
-	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush_final SCAN_FLUSH_DATABASE=$< scripts/scan_flush.sh cck_top
+	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush_final SCAN_FLUSH_DATABASE=$< \
+	    SCAN_FLUSH_PARTITIONS=netlist SCAN_FLUSH_TIMEOUT=1800 scripts/scan_flush.sh cck_top
 
 # ----------------------------------------------------------------------------
 # Full sign-off: every level rebuilt to GDS, the command at every level and

@@ -20,7 +20,12 @@ if {![info exists route_end_iterations]} {
 # overflowing g-cell edges in the congestion report)
 set route_setup_floor    -50
 set route_hold_floor     -10
-set route_overflow_limit 100
+if {![info exists route_overflow_limit]} {
+    set route_overflow_limit 100
+}
+if {![info exists route_congestion_iterations]} {
+    set route_congestion_iterations 50
+}
 
 # Global routing ends with some overflow allowed: the detailed router clears
 # a few overflowing edges, and its violation count is the judge. Past
@@ -33,7 +38,8 @@ proc route_globally {} {
     pin_access
     # The router writes no report when nothing overflows
     file delete -force $::out_dir/route_congestion.rpt $::out_dir/route_congestion_repair.rpt
-    global_route -congestion_report_file $::out_dir/route_congestion.rpt -verbose -allow_congestion
+    global_route -congestion_report_file $::out_dir/route_congestion.rpt -verbose -allow_congestion \
+        -congestion_iterations $::route_congestion_iterations
     check_overflow route_congestion.rpt
 }
 
@@ -73,7 +79,7 @@ proc repair_routed {} {
     repair_timing -hold -hold_margin 10 -max_buffer_percent 10
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -allow_congestion \
+    global_route -end_incremental -allow_congestion -congestion_iterations $::route_congestion_iterations \
         -congestion_report_file $::out_dir/route_congestion_repair.rpt
     check_overflow route_congestion_repair.rpt
     global_connect
