@@ -49,13 +49,16 @@ set scan_direction  loop
 # cells are the sparsest of the level (46 to 54% against 60 to 68% north and
 # south of it). The ingress has too little room for its wires; until its
 # floorplan changes, it is carried to its GDS with that congestion so that
-# sign-off lists every miss: global routing stops after 10 extra passes, its
-# overflow does not stop the stage, and detailed routing stops after 2
-# passes.
+# sign-off lists every miss: global routing stops after 3 extra passes, its
+# overflow does not stop the stage, and detailed routing stops after its
+# first pass. With 10 extra passes, the router took the non-default rules
+# off one clock net after another (GRT-0273) and began its passes again, ten
+# times in 40 minutes; the clock nets are therefore routed without them.
 set routing_adjustments         {M2 0.5 M3 0.15 M4 0.3 M5 0.1 M6 0.2}
-set route_congestion_iterations 10
+set route_congestion_iterations 3
 set route_overflow_limit        1000000
-set route_end_iterations        2
+set route_end_iterations        1
+set route_clock_ndr             0
 
 # ----------------------------------------------------------------------------
 # Floorplan check

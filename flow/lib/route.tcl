@@ -26,6 +26,11 @@ if {![info exists route_overflow_limit]} {
 if {![info exists route_congestion_iterations]} {
     set route_congestion_iterations 50
 }
+# Non-default rules on the clock tree's nets (double spacing on its root
+# nets); a level may route its clock nets without them
+if {![info exists route_clock_ndr]} {
+    set route_clock_ndr 1
+}
 
 # Global routing ends with some overflow allowed: the detailed router clears
 # a few overflowing edges, and its violation count is the judge. Past
@@ -34,6 +39,16 @@ proc route_globally {} {
     set_routing_layers -signal [join $::routing_layers -] -clock M4-[lindex $::routing_layers 1]
     foreach {layer adjustment} $::routing_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
+    }
+    if {!$::route_clock_ndr} {
+        set count 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+                incr count
+            }
+        }
+        utl::info FLW 33 "Non-default rules taken off $count clock nets."
     }
     pin_access
     # The router writes no report when nothing overflows
