@@ -59,6 +59,27 @@ name      = "scan_out*"
 output_ns = [0.0, 0.198]
 load_ff   = 4.0
 
+# ----------------------------------------------------------------------------
+# Scan, stitched at placement
+# ----------------------------------------------------------------------------
+# The RTL declares the scan ports, with scan_out tied low; the flow swaps
+# every flop for its scan twin and stitches the chains after placement
+# (specification, section 14), so equivalence compares mode func.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, in the flow's own scan step"
+
+# Where a chain passes from one clock branch to another, and at each chain's
+# end, the stitching puts a DLLx1 lockup latch, clocked by the launching
+# flop's branch, so that a shifted bit is held for half a cycle against the
+# skew to the next branch or level (specification, section 14)
+[[allow]]
+what   = "latch"
+names  = ["scan_branch_lockup_*", "scan_lockup_*"]
+reason = "lockup latches between clock branches and at chain ends in the scan chains"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cck_ingress.func.sdc"]

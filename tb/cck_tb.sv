@@ -234,6 +234,16 @@ module cck_tb;
     finish_run();
   end
 
+  // The design's assertions are judged once the reset pin has been released.
+  // From a random power-up state (the gate-level runs), the design's own
+  // reset flops are high until the pin's low level reaches them, so an
+  // assertion's disable iff would let it judge that state on the first edges.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   // Stops a run that outlasts its schedule by WATCHDOG cycles
   initial begin
     real limit_ns;
