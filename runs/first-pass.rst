@@ -7,8 +7,8 @@ clock tree, routing, GDS and sign-off. Slack is in ps at SS (setup) and FF
 (hold), in mode func with scan, clock gates, 5% OCV and the SDC's
 uncertainty (30 ps setup, 8 ps hold). Figures that involve the memories
 rest on their typical-only timing views and are estimates. Flow figures
-are the flow's own reports in build/flow/LEVEL (cts_clock.rpt,
-*_corners.rpt, route.log); sign-off figures are the command's. Runs were
+are the flow's own reports in build/flow/LEVEL (cts_clock.rpt, the
+corner reports and route.log); sign-off figures are the command's. Runs were
 made on 15 cores with the thread count pinned per run (given below).
 
 1 Bank clock tree

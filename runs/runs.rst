@@ -29,7 +29,19 @@ views are estimates.
    mutants-56ef301  cck_top      function    n/a       n/a       n/a   n/a       n/a    n/a
    route-first      cck_bank     global rt.  +0.2      0.0       +8.2  0         n/a    56.9%
    route-first      cck_bank     detail rt.  n/a       n/a       n/a   0         1,429  56.9%
+   cts-94b581c      cck_bank     clock tree  +6.5      0.0       +4.0  n/a       n/a    57.1%
+   route-1922d63    cck_bank     global rt.  +3.5      0.0       +9.1  0         n/a    57.3%
+   route-1922d63    cck_bank     detail rt.  +18.1     0.0       +3.6  0         0      57.3%
+   signoff-1922d63  cck_bank     sign-off    +16.8     0.0       -1.5  n/a       72     57.3%
+   route-26069d5    cck_ingress  global rt.  -110.5    -40,537   -4.3  35,713    n/a    n/a
    ===============  ===========  ==========  ========  ========  ====  ========  =====  ===========
+
+Runs from cts-94b581c on give hold at FF after extraction where routed, and
+the sign-off run's DRC column counts the deck's markers outside the classes
+that stock blocks break too. The ingress's global-route overflow counts
+edges (10,056 g-cells), in the clean run of make signoff (first-pass.rst,
+section 6). signoff-1922d63 is the sign-off run of cck_bank on the database of
+route-1922d63, with the configuration of commit 1922d63.
 
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
 and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts
@@ -43,4 +55,5 @@ from partitions without clock trees (section 3 of the placement record).
 * Sizing at the first synthesis: sizing.rst
 * Placement of every level: placement.rst
 * First mutation run: mutants.rst
-* Clock tree and routing of cck_bank: route-bank.rst
+* Clock tree and routing of cck_bank, first try: route-bank.rst
+* First full pass, clock trees to GDS and sign-off: first-pass.rst

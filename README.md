@@ -18,69 +18,88 @@ models in [doc/models.rst](doc/models.rst). Runs are recorded in
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models
-and every level's flow through placement are in place, and the landing checks
-pass. The full `signoff run` has not been made at any level yet, so nothing is
-listed in `signoff/pending`; its items are open until that run.
+The design is **not signed off**. The first full pass through clock trees,
+routing, GDS and sign-off has run on the bank, and its misses stand in
+`signoff/pending`. The ingress does not route: its seen table's wiring
+overflows M3 and M5 in the middle of the level (runs/first-pass.rst,
+section 4), and it is carried to its GDS with that congestion. The top's
+routing waits on the ingress's hand-off views. The RTL is frozen at commit
+fa4693e (specification, section 19).
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, protocol models | closed |
-| RTL at full size, bench and reference model, mutants, coverage | closed for the landing checks |
-| Synthesis and placement of every level at -50 ps or better | closed, on ideal clocks |
-| Clock trees, hold, routing, GDS, views after routing | open; the bank has a tree and a global route, its detailed route did not converge |
-| Full sign-off, flat timing, skew, IR drop, power | open |
+| RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
+| Mutants and coverage of the top | closed at the landing checks (coverage 100%, mutants 26 of 30 and 17 of 20) |
+| Mutants of the bank's own draw | open: 22 of 30 (bar 26), survivors in single lines' epoch logic and counter bits 10 to 12 |
+| Synthesis and placement of every level | closed, on ideal clocks |
+| Bank: clock tree, routing, GDS, hand-off views | closed to GDS: 0 router violations, SS setup +18.1 ps, FF hold +3.6 ps (flow, extracted) |
+| Bank: sign-off | open: hold at FF -1.5 ps on two scan-in paths, slew, port buffers, clock-pin slew at TT, 72 M4 DRC markers at a register file, mutants, record (signoff/pending) |
+| Ingress: routing | open: 35,713 overflowing edges at global route in the seen table's band; the floorplan needs more room |
+| Top: clock tree against the partitions, routing, GDS | open: waits on the ingress; the top's stages have run on a stand-in ingress view only |
+| Flat timing at SS and FF, skew across the hierarchy | open: needs the top's sign-off run (scripts/flat_timing.tcl is ready) |
+| Static IR drop | bank 0.485% against 0.75%; top not yet run |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
-| Scan flush of routed netlists | open |
-| RTL freeze | not declared |
+| Scan flush of routed netlists | open: bank and ingress after their GDS, top after its own |
+| make signoff from a clean checkout | run started; its record is in runs/first-pass.rst, section 6 |
 
 ## Targets and measured results
 
-Each figure names the run that produced it. Placement figures are at SS in
-mode func with scan, clock gates, 5% OCV and 30 ps uncertainty, on ideal
-clocks, and rest on a typical-only SRAM view, so they are estimates.
+Each figure names the run that produced it; run names are in the run table
+(runs/runs.rst). Timing is at SS (setup) and FF (hold) in mode func with
+scan, clock gates, 5% OCV and 30 ps setup uncertainty. Figures that rest on
+the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | placed WNS +105.6 ps bank, +7.6 ps ingress, +61.6 ps top | placement, commit fa4693e |
-| Latency | fixed, at most 15 cycles | 13 cycles | signoff bench, commit 517155c |
+| Clock | 1.0 GHz at SS | bank routed: sign-off setup +16.8 ps at SS, hold -1.5 ps at FF (two scan-in paths) | signoff-1922d63 |
+| | | placed WNS +7.6 ps ingress, +61.6 ps top (ideal clocks) | place-fa4693e |
+| Latency | fixed, at most 15 cycles | 13 cycles; gate-level runs of the bank's netlists pass | signoff bench at 517155c; signoff gatesim, bank, 8761e33 |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | signoff bench, commit 517155c |
-| Cells, bank | 20,000 estimate | 20,149 at BANK_LINES = 81 | synthesis, commit fa4693e |
-| Cells, ingress | 25,000 estimate (32,000 corrected) | 32,705 | synthesis, commit fa4693e |
-| Cells, top own logic | 9,000 estimate (5,000 corrected) | 4,917 | synthesis, commit fa4693e |
-| Utilization at start | banks 52%, ingress 54% | 52.0%, 53.3% | placement, commit fa4693e |
+| Cells, bank | 20,000 estimate | 24,017 routed (20,149 synthesized) | route-1922d63 |
+| Cells, ingress | 25,000 estimate (32,000 corrected) | 32,705 synthesized | synthesis, commit fa4693e |
+| Cells, top own logic | 9,000 estimate (5,000 corrected) | 4,917 synthesized | synthesis, commit fa4693e |
+| Utilization | banks 52%, ingress 54% at start | bank 52.9% placed, 57.3% routed | route-1922d63 |
 | Top outline | about 1.5 to 1, channels at most 10 um | 311.6 x 212.0 um (1.47), 8.064 um | floorplan, commit fa4693e |
-| SLVT share | at most 25% | 0% of cells at placement | placement, commit fa4693e |
-| Scan | eight chains per partition | eight per level (check-floorplan) | placement, commit fa4693e |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | signoff mutants, commit 56ef301 |
+| SLVT share | at most 25% | bank 0.4% routed | route-1922d63 |
+| Scan | eight chains per partition | eight per level; flush of placed netlists passes | check-floorplan, scan-flush |
+| Skew across the hierarchy | within 100 ps | bank alone: 92.1 ps (sign-off clock_skew), port registers 38.7 ps, insertion 465.5 ps at SS; flat figure not yet run | signoff-1922d63 |
+| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV); top not yet run | signoff-1922d63 |
+| Power | about 150 to 175 mW for the checker (estimate) | bank 27.8 mW on the workload, 19.6 mW of it macros (estimate: typical-only macro views) | signoff-1922d63 |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301 |
-| Skew within 100 ps, hold at FF | | bank alone after its tree: skew 142.7 ps at SS (over), 83.8 ps at FF; hold +8.2 ps at FF at global route; other levels not yet run | runs/route-bank.rst |
-| Static IR drop | 0.75% per partition, 2.25% top | not yet run | |
 | Flat timing at SS and FF | boundary paths within budget | not yet run | |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs, for each level,
-`signoff run --only lock,design,bench`, the mutation check of the top, the
-flow through placement of cck_bank with its floorplan and scan check, and
-`signoff run --early` on every level, the coverage check, the four-state
-reset run and the bank's scan flush. Its last line counts the steps that
-passed and failed.
+`signoff run --only lock,design,bench`, the mutation and coverage checks of
+the top, the four-state reset run and its bad input, the flow through
+placement of cck_bank with its floorplan and scan checks, `signoff run
+--early` on the bank and the ingress, and the check of the top's supply
+source points with its bad input. Its last line counts the steps that passed
+and failed. The top's early run needs the partitions' routed hand-off views,
+so CI leaves it out and `make signoff` covers the top.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks |
+| `make signoff` | every level rebuilt to GDS, hand-off views, `signoff run` at every level, flat timing, routed scan flush, final floorplan checks, four-state run; build/signoff/summary.txt lists each step |
 | `make bench` | the testbench's runs in Verilator (`make bench-64` at BANK_LINES = 64) |
 | `make model` | the two Murphi models (needs `rumur`, outside CI) |
-| `make cck_bank-place` | synthesis, floorplan and placement of a level (also `-synth`, `-floorplan`) |
-| `make cck_bank-cts`, `-route`, `-final` | the bank's clock tree, routing, and its GDS and netlist |
-| `make check-floorplan` | placed design against the floorplan and scan targets |
+| `make LEVEL-place` | synthesis, floorplan and placement of a level (also `-synth`, `-floorplan`) |
+| `make LEVEL-cts`, `-route`, `-final` | clock tree, routing, and GDS with netlist and parasitics |
+| `make LEVEL-handoff-views`, `handoff-LEVEL` | hand-off LEF and Liberty per corner (one session a corner), and the hand-off folder build/handoff/LEVEL (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff-LEVEL` | `signoff run` on a routed level into build/signoff/LEVEL |
+| `make flat-timing`, `flat-timing-selftest` | timing across both levels at SS and FF from the sign-off runs' netlists and parasitics; its bad input slows the ingress |
+| `make check-floorplan`, `check-final` | placed or routed design against the floorplan, utilization, SLVT share, pin sides and scan targets |
 | `make four-state` | Icarus run from X with X-filled macros: no control output unknown after reset |
-| `make scan-flush` | shifts patterns through every chain of the placed netlists |
+| `make scan-flush`, `scan-flush-final` | shifts patterns through every chain of the placed, or routed, netlists |
+| `make power-sources` | the top's supply source points against scripts/power_sources.py |
 | `make pictures` | layout pictures for runs/ |
 
 Tools used from the machine: `signoff` (the project's sign-off; only SIGNOFF
-PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, KLayout and
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make deps`
-installs the Debian package `rumur` for the models. Build output goes to
-`build/`, which is never committed.
+PASS is signed off, and what it has not passed is listed in
+`signoff/pending`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
+Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. `make deps` installs the Debian package `rumur` for the models.
+Build output goes to `build/`, which is never committed.
