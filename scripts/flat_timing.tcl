@@ -1,11 +1,12 @@
 # ============================================================================
 # flat_timing.tcl : timing across both levels with extracted parasitics
 # ============================================================================
-# Run by sta with CORNER (SS or FF), SIGNOFF_DIR, FLOW_DIR and REPORT set.
-# Reads what the sign-off runs of cck_top, cck_bank and cck_ingress left in
-# SIGNOFF_DIR/LEVEL: the final netlist (layout/final.v) and the extracted
-# parasitics of the corner (parasitics/CORNER.spef), the top's as they stand
-# and one per partition copy (read_spef -path), and the top's
+# Run by sta with CORNER (SS or FF), SIGNOFF_DIR, NETLIST_DIR, FLOW_DIR and
+# REPORT set. Reads each level's final netlist (NETLIST_DIR/LEVEL/final.v,
+# written by the flow from the database that sign-off judged), the
+# parasitics that the sign-off runs of cck_top, cck_bank and cck_ingress
+# extracted (SIGNOFF_DIR/LEVEL/parasitics/CORNER.spef), the top's as they
+# stand and one per partition copy (read_spef -path), and the top's
 # functional SDC with the clock propagated through every tree. Reports:
 #   - worst setup (SS) or hold (FF) slack of the whole design in mode func;
 #   - each partition boundary, per copy and port group: the worst slack of
@@ -30,7 +31,7 @@ proc give_up {text} {
     exit 2
 }
 
-foreach name {CORNER SIGNOFF_DIR FLOW_DIR REPORT} {
+foreach name {CORNER SIGNOFF_DIR NETLIST_DIR FLOW_DIR REPORT} {
     if {![info exists ::env($name)]} { give_up "$name is not set" }
 }
 set corner   $::env(CORNER)
@@ -58,7 +59,7 @@ foreach file [concat [kit_liberty $corner] [kit_macro_liberty $memories]] {
     if {![file readable $file]} { give_up "missing $file" }
     read_liberty $file
 }
-proc netlist {level} { return $::signoff/$level/layout/final.v }
+proc netlist {level} { return $::env(NETLIST_DIR)/$level/final.v }
 proc parasitics {level} { return $::signoff/$level/parasitics/$::corner.spef }
 foreach level {cck_bank cck_ingress cck_top} {
     foreach file [list [netlist $level] [parasitics $level]] {

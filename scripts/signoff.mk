@@ -42,13 +42,14 @@ signoff-cck_top: $(FLOW_BUILD)/cck_top/final.gds $(cck_top_HANDOFF_VIEWS)
 # Flat timing across both levels, at SS (setup) and FF (hold)
 # ----------------------------------------------------------------------------
 FLAT_DIR := build/checks/flat_timing
-# It reads the netlists and parasitics that the sign-off runs left
-FLAT_INPUTS = $(foreach level,$(LEVELS),$(SIGNOFF_DIR)/$(level)/layout/final.v)
+# It reads the flow's final netlists and the parasitics that the sign-off
+# runs extracted
+FLAT_INPUTS = $(foreach level,$(LEVELS),$(SIGNOFF_DIR)/$(level)/parasitics/SS.spef)
 
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for corner in SS FF; do \
-	    CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/$$corner.rpt \
+	    CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_DIR) NETLIST_DIR=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/$$corner.rpt \
 	        timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	        > $(FLAT_DIR)/$$corner.log 2>&1; \
 	    status=$$?; tail -n 3 $(FLAT_DIR)/$$corner.log; \
@@ -58,7 +59,7 @@ flat-timing: $(FLAT_INPUTS)
 # A slow ingress (every cell 1.5 times slower at SS) must miss its budgets
 flat-timing-selftest: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
-	@if CORNER=SS SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/selftest.rpt \
+	@if CORNER=SS SIGNOFF_DIR=$(SIGNOFF_DIR) NETLIST_DIR=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/selftest.rpt \
 	    FLAT_EXTRA_SDC=tests/cases/flat_timing_slow_ingress.sdc \
 	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/selftest.log 2>&1; then \
 	    echo "flat-timing-selftest: FAIL: the slow ingress passed"; exit 1; \
