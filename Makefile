@@ -83,7 +83,7 @@ early-cck_top: build/flow/cck_top/synth.v cck_bank-handoff-views cck_ingress-han
 # them for the CI runner.
 CI_STEPS := function-cck_bank function-cck_ingress function-cck_top \
             mutants-cck_top coverage-cck_top four-state four-state-selftest \
-            cck_bank-place check-floorplan-cck_bank scan-flush-cck_bank \
+            cck_bank-place check-floorplan-cck_bank check-floorplan-selftest scan-flush-cck_bank \
             early-cck_bank early-cck_ingress power-sources power-sources-selftest
 
 ci:

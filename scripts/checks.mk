@@ -47,3 +47,14 @@ scan-flush-cck_top: scan-flush-cck_bank scan-flush-cck_ingress
 scan-flush-assembled: scan-flush-cck_bank scan-flush-cck_ingress
 	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush SCAN_FLUSH_PARTITIONS=netlist \
 	    scripts/scan_flush.sh cck_top
+
+# The floorplan check against a bad setting: an SLVT limit below zero must
+# fail its slvt_share line, and nothing else
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(FLOW_BUILD)/cck_bank/place.odb
+	@log=$(CHECKS_DIR)/check_floorplan_selftest.log; mkdir -p $(CHECKS_DIR); \
+	if CHECK_SETTINGS="slvt_limit -1" $(MAKE) --no-print-directory check-floorplan-cck_bank > $$log 2>&1; then \
+	    echo "check-floorplan-selftest: FAIL: an SLVT limit of -1% passed ($$log)"; exit 1; \
+	elif grep -q '^FAIL  slvt_share' $$log && grep -q ' 1 failed$$' $$log; then \
+	    echo "check-floorplan-selftest: pass (the SLVT share fails a limit of -1%)"; \
+	else echo "check-floorplan-selftest: FAIL: failed for another reason ($$log)"; exit 1; fi
