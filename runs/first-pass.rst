@@ -154,3 +154,96 @@ wires, which a wider ingress or a seen table split across the bands would
 give. Until then it is carried to its GDS with that congestion (3 extra
 global passes, clock nets without non-default rules, one detailed pass),
 so that sign-off lists every miss.
+
+5 Bank sign-off
+===============
+
+Run signoff-1922d63: `signoff run signoff/cck_bank.toml` on the database of
+route-1922d63, every check, modes func and shift at SS, TT and FF. Its
+verdict::
+
+   SIGNOFF FAIL cck_bank (not signed off): 18 passed; failed: mutants, gatesim,
+   equiv, rtl, structure, drc, slack, clocks, electrical, record
+
+Equiv, rtl and structure failed because the configuration did not yet name
+the scan that the flow stitches after placement (4,422 registers' next states
+and the eight scan outputs differed) or its 339 lockup latches. Gatesim
+failed at 1 ns in every run: from a random power-up state the top's reset
+flops are high on the first edges, so an RTL assertion's disable iff let it
+judge that state (ingress_error_aligned, cck_top.sv line 499). With
+[[inserted]] and [[allow]] in the configuration and the bench turning the
+design's assertions on at the reset pin's release, those four checks were
+run again on the same database (commit 8761e33)::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+   FAIL  structure    6 of 7 items passed
+         fail latch: 8 latches not listed under [[allow]] what = "latch": scan_lockup_0 ...
+
+The eight chain-end lockups (scan_lockup_*) were added to the list in the
+same commit; that line has not been run again. What stays open is listed in
+signoff/pending:
+
+.. table:: Bank sign-off figures (signoff-1922d63)
+
+   ==============================  =====================================
+   Figure                          Value
+   ==============================  =====================================
+   Setup slack, func, SS           +16.8 ps (scan_in[3] through five hold
+                                   buffers to a line's epoch SI)
+   Hold slack, func, FF            -1.5 ps, 2 of 9,791 endpoints
+   Clock latency, SS               465.5 ps; clock_skew 92.1 ps;
+                                   port registers within 38.7 ps
+   Clock-pin slew at TT            93.4 ps (limit 60), 21 of 4,761 pins
+   IR drop                         0.485% (3.4 mV), limit 0.75%
+   Power on the workload           27.8 mW, 19.6 mW of it macros
+                                   (estimate: typical-only macro views)
+   DRC                             72 markers, M4.S.2 and M4.W.5 at the
+                                   first register file's pins
+   Router violations, LVS          0; LVS traced (no ASAP7 deck)
+   Mutants (bank's own draw)       22 of 30 (bar 26); control 15 of 20
+   ==============================  =====================================
+
+The worst hold path at FF, from the report::
+
+   Startpoint: scan_in[2] (input port clocked by clk)
+   Endpoint: u_lines.g_line[28].count[13]$_SDFF_PN0_
+      0.2356   u_lines.g_line[57].count[12]/CLK   (reference register of the port budget)
+      0.2869 v u_lines.g_line[28].count[13]/SI    (after four hold buffers)
+      0.2704 ^ u_lines.g_line[28].count[13]/CLK
+      0.2884   data required time (8 ps uncertainty, 10 ps hold)
+     -0.0015   slack (VIOLATED)
+
+The scan flush of the routed netlist passes on all eight chains (4,422 scan
+flops, 339 lockup latches, 137 or 136 bits compared on each), and the final
+floorplan check passes 20 of 20 (57.3% utilization, 0.4% SLVT, pins on their
+sides and layers).
+
+6 Top on a stand-in ingress view
+================================
+
+The top's clock tree could not be run on real views in this pass, since the
+ingress has none. To try its stages, the top's placed database was taken
+through the clock-tree stage with the bank's hand-off views and the
+ingress's trial views (from placement, ideal clock) standing in, in a folder
+of its own. This is a trial, not a result of the top:
+
+* With the trial view's clock pin capacitance (2,637 fF, every register's
+  clock pin of the unbuilt tree), the tree builder balanced the other
+  branches against a 10 ns wire and put hundreds of delay buffers into
+  them. The hand-off views, written after the partitions' trees, do not
+  carry that.
+* With the pin capacitance set to 1 fF and the stand-in's insertion taken
+  as 0, the three clock groups came to 1,013 to 1,028 ps at SS and 530 to
+  584 ps at FF (FLW-0055). The hold repair after the tree then stopped at
+  its buffer limit (RSZ-0060) after 3,683 buffers, with 1,438 endpoints, the
+  worst -140.5 ps at the stand-in's scan_in[0].
+
+The top's insertion of about 1 ns at SS is the cause to remove before its
+real run: the tree builder balances the groups' heads against the own
+group's gated subtrees, and the group balancing then adds the banks'
+465 ps on top, so paths between groups carry about 1 ns of clock that is
+not common to both ends, and the 5% derates on it ask for about 100 ps of
+hold at FF. Reaching the partitions' clock pins first, with the own group
+delayed to meet them, would halve it.
