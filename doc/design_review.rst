@@ -36,12 +36,12 @@ covers it. Bench runs are named by their plusargs.
          writer (seq 40 read after seq 41 was stored, not              predates it and is STALE only when that writer is   messages Murphi model
          yet seen) gives UNWRITTEN.                                    marked or a marked writer's version is at least
                                                                        the field's (specification 6.3).
-   R4    Macro power is Liberty's clock energy plus the      high      Macro clocks gated by access; power and IR budget   signoff power and ir checks (not yet run)
-         specification's figure; drop exceeds the top's                count both; IR split 0.75% per partition and
-         share.                                                        2.25% in the top (specification 17).
-   R5    An eight-way version max and the verdict cannot     medium    No max tree: ages behind the line's counter in one  placed timing of cck_bank; bench
-         close in one cycle at SS.                                     cycle, eight age compares side by side in the       test=review (case R5)
-                                                                       next (specification 6.3, 13).
+   R4    Macro power is Liberty's clock energy plus the      high      Macro clocks gated by access; power and IR budget   signoff power and ir checks: bank 0.485%
+         specification's figure; drop exceeds the top's                count both; IR split 0.75% per partition and        drop, 27.8 mW (signoff-1922d63); top not
+         share.                                                        2.25% in the top (specification 17).                yet run
+   R5    An eight-way version max and the verdict cannot     medium    No max tree: ages behind the line's counter in one  routed sign-off of cck_bank, setup +16.8
+         close in one cycle at SS.                                     cycle, eight age compares side by side in the       ps (signoff-1922d63); bench test=review
+                                                                       next (specification 6.3, 13).                       (case R5)
    R6    An agent's own same-cycle store is not seen by its  medium    The load's own agent's field always counts as       bench test=review (case R6); messages
          load, so a stale read of its own line passes.                 seen (rule O2).                                     Murphi model
    R7    A misrouted store advances another line's counter.  medium    ADDRESS decided in the ingress; events with CRC,    bench test=review (case R7)
