@@ -155,6 +155,19 @@ give. Until then it is carried to its GDS with that congestion (3 extra
 global passes, clock nets without non-default rules, one detailed pass),
 so that sign-off lists every miss.
 
+In the clean run of make signoff (section 7, run route-26069d5 of the
+ingress, 7 threads), the tree's repair after the clock tree added 4,321 hold
+buffers at 1,217 endpoints, the first global route left 35,713 overflowing
+edges in 10,056 g-cells (the non-default rules taken off 22 clock nets), and
+setup there was -110.5 ps (TNS -40,537 ps); repair brought it to -38.8 ps.
+The one detailed pass (20 minutes) ended with 35,410 violations, most on M3
+(8,668 shorts, 7,196 end-of-line keep-outs, 4,543 spacing) and M2 and M4
+keep-outs. After extraction the ingress has SS setup -124.7 ps (TNS
+-47,112 ps) and FF hold -3.1 ps, with 42,861 cells, 57.7% of its core.
+
+.. image:: pictures/cck_ingress.route.png
+   :alt: Routed cck_ingress: trace RAMs in the west column, logic east of them
+
 5 Bank sign-off
 ===============
 
