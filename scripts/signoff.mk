@@ -16,7 +16,8 @@ HANDOFF_DIR ?= build/handoff
 # both modes, copied into one folder per level
 handoff: $(addprefix handoff-,$(LEVELS))
 
-$(addprefix handoff-,$(LEVELS)): handoff-%: $(FLOW_BUILD)/%/final.gds $(FLOW_BUILD)/%/%_SS.lib
+# (one % to a prerequisite word: the views come through their own target)
+$(addprefix handoff-,$(LEVELS)): handoff-%: $(FLOW_BUILD)/%/final.gds %-handoff-views
 	@mkdir -p $(HANDOFF_DIR)/$*
 	cp $(FLOW_BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
 	cp $(FLOW_BUILD)/$*/final.v $(HANDOFF_DIR)/$*/$*.v
