@@ -253,8 +253,23 @@ of its own. This is a trial, not a result of the top:
   its buffer limit (RSZ-0060) after 3,683 buffers, with 1,438 endpoints, the
   worst -140.5 ps at the stand-in's scan_in[0].
 
+The top's real clock-tree stage ran in the clean run of make signoff
+(section 7), on the routed bank's and ingress's hand-off views. The tree
+and its group balancing gave::
+
+   [INFO FLW-0055] Clock groups at SS: cck_bank 972.5 cck_ingress 965.3 own 968.4
+   [INFO FLW-0055] Clock groups at FF: cck_bank 560.8 cck_ingress 577.7 own 509.3
+
+with the banks' clock pins reached at 518.8 to 553.5 ps at SS. Before
+repair, setup was -312.3 ps at SS (scan-in paths into the error record's
+delay registers) and hold -76.8 ps at FF with 1,436 endpoints (TNS
+-38,304 ps, worst at ld_line_q[83]). Setup repair left -261.8 ps, and the
+hold repair stopped at its buffer limit after 3,680 buffers, still -20.3 ps
+(RSZ-0060), which ends the stage. The top has no routed database in this
+pass.
+
 The top's insertion of about 1 ns at SS is the cause to remove before its
-real run: the tree builder balances the groups' heads against the own
+next run: the tree builder balances the groups' heads against the own
 group's gated subtrees, and the group balancing then adds the banks'
 465 ps on top, so paths between groups carry about 1 ns of clock that is
 not common to both ends, and the 5% derates on it ask for about 100 ps of
