@@ -41,7 +41,8 @@ Runs from cts-94b581c on give hold at FF after extraction where routed, and
 the sign-off run's DRC column counts the deck's markers outside the classes
 that stock blocks break too. The ingress's global-route overflow counts
 edges (10,056 g-cells), in the clean run of make signoff (first-pass.rst,
-section 6). signoff-1922d63 is the sign-off run of cck_bank on the database of
+section 7). signoff-26069d5 is the sign-off run of cck_ingress in that run,
+and signoff-1922d63 is the sign-off run of cck_bank on the database of
 route-1922d63, with the configuration of commit 1922d63.
 
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
