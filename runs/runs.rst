@@ -15,27 +15,29 @@ views are estimates.
 
 .. table:: Runs
 
-   ===============  ===========  ==========  ========  ========  ====  ========  ======  ===========
-   Run              Level        Stage       WNS (ps)  TNS (ps)  Hold  Overflow  DRC     Utilization
-   ===============  ===========  ==========  ========  ========  ====  ========  ======  ===========
-   synth-first      all          synthesis   n/a       n/a       n/a   n/a       n/a     n/a
-   sizing           cck_bank     synthesis   n/a       n/a       n/a   n/a       n/a     n/a
-   place-first      cck_ingress  placement   -182      n/a       n/a   n/a       n/a     n/a
-   place-first      cck_top      placement   -121.0    -773.9    n/a   n/a       n/a     82.2%
-   place-fa4693e    cck_bank     placement   +105.6    0.0       n/a   n/a       n/a     52.0%
-   place-fa4693e    cck_ingress  placement   +7.6      0.0       n/a   n/a       n/a     53.3%
-   place-fa4693e    cck_top      placement   +61.6     0.0       n/a   n/a       n/a     81.7%
-   mutants-first    cck_top      function    n/a       n/a       n/a   n/a       n/a     n/a
-   mutants-56ef301  cck_top      function    n/a       n/a       n/a   n/a       n/a     n/a
-   route-first      cck_bank     global rt.  +0.2      0.0       +8.2  0         n/a     56.9%
-   route-first      cck_bank     detail rt.  n/a       n/a       n/a   0         1,429   56.9%
-   cts-94b581c      cck_bank     clock tree  +6.5      0.0       +4.0  n/a       n/a     57.1%
-   route-1922d63    cck_bank     global rt.  +3.5      0.0       +9.1  0         n/a     57.3%
-   route-1922d63    cck_bank     detail rt.  +18.1     0.0       +3.6  0         0       57.3%
-   signoff-1922d63  cck_bank     sign-off    +16.8     0.0       -1.5  n/a       72      57.3%
-   route-26069d5    cck_ingress  global rt.  -38.8     -1,000    -1.8  35,713    n/a     n/a
-   route-26069d5    cck_ingress  detail rt.  -124.7    -47,112   -3.1  35,713    35,410  57.7%
-   ===============  ===========  ==========  ========  ========  ====  ========  ======  ===========
+   ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
+   Run              Level        Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Utilization
+   ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
+   synth-first      all          synthesis   n/a       n/a       n/a    n/a       n/a     n/a
+   sizing           cck_bank     synthesis   n/a       n/a       n/a    n/a       n/a     n/a
+   place-first      cck_ingress  placement   -182      n/a       n/a    n/a       n/a     n/a
+   place-first      cck_top      placement   -121.0    -773.9    n/a    n/a       n/a     82.2%
+   place-fa4693e    cck_bank     placement   +105.6    0.0       n/a    n/a       n/a     52.0%
+   place-fa4693e    cck_ingress  placement   +7.6      0.0       n/a    n/a       n/a     53.3%
+   place-fa4693e    cck_top      placement   +61.6     0.0       n/a    n/a       n/a     81.7%
+   mutants-first    cck_top      function    n/a       n/a       n/a    n/a       n/a     n/a
+   mutants-56ef301  cck_top      function    n/a       n/a       n/a    n/a       n/a     n/a
+   route-first      cck_bank     global rt.  +0.2      0.0       +8.2   0         n/a     56.9%
+   route-first      cck_bank     detail rt.  n/a       n/a       n/a    0         1,429   56.9%
+   cts-94b581c      cck_bank     clock tree  +6.5      0.0       +4.0   n/a       n/a     57.1%
+   route-1922d63    cck_bank     global rt.  +3.5      0.0       +9.1   0         n/a     57.3%
+   route-1922d63    cck_bank     detail rt.  +18.1     0.0       +3.6   0         0       57.3%
+   signoff-1922d63  cck_bank     sign-off    +16.8     0.0       -1.5   n/a       72      57.3%
+   route-26069d5    cck_ingress  global rt.  -38.8     -1,000    -1.8   35,713    n/a     n/a
+   route-26069d5    cck_ingress  detail rt.  -124.7    -47,112   -3.1   35,713    35,410  57.7%
+   signoff-26069d5  cck_ingress  sign-off    -124.7    -47,110   -3.1   n/a       1,963   57.7%
+   cts-26069d5      cck_top      clock tree  -261.8    -1,433    -20.3  n/a       n/a     n/a
+   ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
 
 Runs from cts-94b581c on give hold at FF after extraction where routed, and
 the sign-off run's DRC column counts the deck's markers outside the classes
