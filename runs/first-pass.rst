@@ -275,3 +275,73 @@ group's gated subtrees, and the group balancing then adds the banks'
 not common to both ends, and the 5% derates on it ask for about 100 ps of
 hold at FF. Reaching the partitions' clock pins first, with the own group
 delayed to meet them, would halve it.
+
+7 make signoff from a clean checkout
+====================================
+
+`make signoff PARTITION_THREADS=7 THREADS=8` ran once in a fresh clone of
+commit 26069d5 with an empty build folder and an empty home, from
+00:09 to 02:19 UTC. Commits that touched no flow input (the sign-off
+configurations, the bench, scripts/signoff.mk and the records) were pulled
+into the clone while it ran, up to 8f0d3ba, before the steps that read them;
+no stage was rebuilt by that. Its summary (build/signoff/summary.txt)::
+
+   make signoff at 26069d5 2026-12-23T00:09:05Z
+   partitions-final             pass    6206 s
+   handoff-cck_bank             FAIL       1 s
+   handoff-cck_ingress          FAIL       1 s
+   cck_top-final                FAIL     251 s
+   handoff-cck_top              FAIL      69 s
+   signoff-partitions           FAIL     886 s
+   signoff-cck_top              FAIL      61 s
+   flat-timing                  FAIL       0 s
+   flat-timing-selftest         FAIL       0 s
+   scan-flush-final             FAIL      61 s
+   check-final-cck_bank         pass       5 s
+   check-final-cck_ingress      FAIL      12 s
+   check-final-cck_top          FAIL      61 s
+   four-state                   pass      10 s
+   four-state-selftest          pass      11 s
+   signoff: 4 passed, 11 failed
+
+What each failure was:
+
+* handoff-cck_bank and handoff-cck_ingress: a fault of the make rule (a
+  static pattern replaces only the first % of a word), fixed in 8f0d3ba;
+  the views themselves were built by the top's step.
+* cck_top-final: the top's clock-tree stage stopped in its hold repair
+  (section 6). handoff-cck_top, signoff-cck_top, flat-timing and its bad
+  input, and check-final-cck_top follow from it: the top has no routed
+  database, so flat timing has not run.
+* signoff-partitions: the bank's run ended SIGNOFF OPEN, every failure on
+  the pending list, with the same figures as signoff-1922d63 (setup +16.8
+  ps, hold -1.5 ps, 72 DRC markers, IR drop 0.485%, 27.8 mW). The ingress's
+  ended SIGNOFF FAIL because its rows were not yet in the clone's pending
+  list; its figures are those of section 4 and signoff-26069d5.
+* scan-flush-final: the step asks for the top's routed database first. Run
+  afterwards on the partitions alone (make scan-flush-final-cck_bank
+  scan-flush-final-cck_ingress), both routed netlists flush on all eight
+  chains, 0 bits wrong.
+* check-final-cck_ingress: 18 of 20; scan_chains traced 7 of 8 chains and
+  scan_coverage left 833 flops in no chain, because the tracer ends a chain
+  only at a lockup latch that drives the scan_out port directly, and the
+  ingress's repair put buffers after chain 3's latch. The flush of the same
+  netlist passes chain 3, so this is a weakness of the check, listed in
+  signoff/pending.
+
+The bank's detailed route in this run gave the same pass counts as
+route-1922d63 at 8 threads (8,814 violations after the first pass, 0 at
+the end).
+
+8 Open after this pass
+======================
+
+* The ingress's floorplan: the seen table's band needs more routing room
+  (a wider ingress or the table split across the bands).
+* The top's clock tree: reach the partitions' clock pins first and delay the
+  top's own registers to meet them, so that paths between the groups carry
+  less uncommon clock; then its routing, GDS, sign-off and flat timing.
+* The bank: a hold-buffer ECO for two scan-in paths, port buffers kept
+  through repair, clock-pin slew at TT, the M4 markers at the register
+  file, and bench runs for the bank's mutant survivors.
+* runs/signoff.csv, recorded once the figures stop moving.

@@ -42,7 +42,7 @@ commit fa4693e (specification, section 19).
 | Flat timing at SS and FF, skew across the hierarchy | open: needs the top's sign-off run (scripts/flat_timing.tcl is ready) |
 | Static IR drop | bank 0.485% against 0.75%; top not yet run |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
-| Scan flush of routed netlists | bank passes on its routed netlist; top open |
+| Scan flush of routed netlists | bank and ingress pass on their routed netlists; top open |
 | make signoff from a clean checkout | run once; partitions to GDS and sign-off, top stops at its clock tree (runs/first-pass.rst, section 7) |
 
 ## Targets and measured results
