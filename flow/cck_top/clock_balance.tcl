@@ -1,16 +1,31 @@
 # ============================================================================
-# clock_balance.tcl : cck_top clock groups balanced against the partitions
+# clock_balance.tcl : cck_top clock tree around the partitions
 # ============================================================================
-# The tree builder sees a partition's clock pin as one sink and knows nothing
-# of the tree inside it. The top's clock therefore feeds three groups, each
-# behind a head buffer of its own: the four banks' clock pins, the ingress's
-# clock pin, and the top's own registers and clock gates. After the tree is
-# built, each group's effective latency is measured at SS (for a partition,
-# the arrival at its clock pin plus the insertion delay that its routed
-# clock report gives), and delay buffers after the heads of the early groups
-# bring them to the latest.
+# A partition's clock pin leads to a routed tree of 420 to 470 ps at SS
+# inside it, which the tree builder sees as one sink. Left on the top's tree,
+# the partitions' pins were reached at 420 to 550 ps through the tree's
+# levels and the builder's latency buffers, so that the whole clock's
+# insertion came to about 970 ps at SS and the clock paths between the
+# partitions and the top's registers shared only the first 160 ps; the rest,
+# derated 5% either way, cost up to 77 ps of hold at FF on 1,436 endpoints.
+#
+# The partitions therefore take their clock from the port by a short path of
+# their own, and the top's registers are balanced to them:
+#   - before the tree, the partitions' clock pins are taken off the clock
+#     net, and the top's own registers and clock gates hang on the head
+#     buffer clock_group_own, at the clock port; the tree builder builds
+#     below that head alone;
+#   - after the tree, clock_partition_root, also at the port, drives one
+#     buffer beside each partition's clock pin (clock_group_u_bank0 and so
+#     on); the pins lie along the vertical channel above the port, so this
+#     path is a single trunk wire and two buffers;
+#   - each group's effective latency is measured at SS (for a partition, the
+#     arrival at its clock pin plus the insertion delay that its routed clock
+#     report gives), and delay buffers ahead of the early groups' buffers
+#     bring them to the latest.
 
-set clock_group_head  BUFx4_ASAP7_75t_R
+set clock_group_head  BUFx12_ASAP7_75t_R
+set clock_trunk_cell  BUFx12_ASAP7_75t_R
 
 # Insertion delay of a routed partition at a corner, from its final clock
 # report ("SS   insertion_ps   456.3")
@@ -26,74 +41,113 @@ proc partition_insertion {partition corner} {
     return $value
 }
 
-# Group of a clock sink pin of the clock port's net
-proc clock_group_of {iterm} {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} { return [$master getName] }
-    return own
+# Centre of an instance pin, in database units
+proc clock_pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Before the tree: each group behind its head buffer, placed at the centre
-# of its sinks
+# A clock buffer at a location, its output on a new clock net
+proc clock_buffer {name cell input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Location for a buffer beside a point, inside the core
+proc inside_core {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
+    return [list $x $y]
+}
+
+proc clock_port_location {} {
+    set bterm [[ord::get_db_block] findBTerm clk]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [inside_core [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+}
+
+# Before the tree: partitions off the clock net, the top's own sinks behind
+# clock_group_own at the port
 proc split_clock_groups {} {
     set block [ord::get_db_block]
     set clock_net [[$block findBTerm clk] getNet]
-    set head_master [[ord::get_db] findMaster $::clock_group_head]
-    set groups {}
+    set ::partition_clock_pins {}
+    set own {}
     foreach iterm [$clock_net getITerms] {
         if {![$iterm isInputSignal]} continue
-        dict lappend groups [clock_group_of $iterm] $iterm
-    }
-    foreach {group iterms} $groups {
-        set head [odb::dbInst_create $block $head_master clock_group_$group]
-        set net [odb::dbNet_create $block clock_group_${group}_net]
-        $net setSigType CLOCK
-        set sx 0
-        set sy 0
-        foreach iterm $iterms {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sx $x
-            incr sy $y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend ::partition_clock_pins [[$iterm getInst] getName]
             $iterm disconnect
-            $iterm connect $net
+        } else {
+            lappend own $iterm
         }
-        [$head findITerm A] connect $clock_net
-        [$head findITerm Y] connect $net
-        set count [llength $iterms]
-        $head setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-        $head setPlacementStatus PLACED
-        utl::info FLW 52 "Clock group $group: [llength $iterms] sinks behind clock_group_$group."
     }
+    if {[llength $::partition_clock_pins] != 5} {
+        utl::error FLW 57 "[llength $::partition_clock_pins] partition clock pins on clk, 5 expected."
+    }
+    lassign [clock_port_location] x y
+    set head [clock_buffer clock_group_own $::clock_group_head $clock_net $x $y]
+    set net [[$head findITerm Y] getNet]
+    foreach iterm $own {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    utl::info FLW 52 "Clock group own: [llength $own] sinks behind clock_group_own; partitions [lsort $::partition_clock_pins] taken off clk until the tree is built."
     global_connect
 }
 
-# Effective latency of each group at a corner, in ps
+# After the tree: the partitions' trunk from the port
+proc connect_partition_clocks {} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm clk] getNet]
+    lassign [clock_port_location] x y
+    set root [clock_buffer clock_partition_root $::clock_trunk_cell $clock_net $x $y]
+    set trunk [[$root findITerm Y] getNet]
+    foreach name [lsort $::partition_clock_pins] {
+        set pin [[$block findInst $name] findITerm clk]
+        lassign [clock_pin_centre $pin] px py
+        lassign [inside_core $px $py] bx by
+        # Beside the pin, in the channel west of it
+        set driver [clock_buffer clock_group_$name $::clock_trunk_cell $trunk [expr {$bx - 3000}] $by]
+        $pin connect [[$driver findITerm Y] getNet]
+    }
+    global_connect
+    detailed_placement
+}
+
+# Effective latency of each group at a corner, in ps: a partition's clock pin
+# arrival plus its insertion delay, and the mean arrival at the top's own
+# registers, as the port budgets count it
 proc clock_group_latencies {corner} {
     set block [ord::get_db_block]
     set latencies {}
-    foreach group {cck_bank cck_ingress own} {
-        set net [$block findNet clock_group_${group}_net]
-        if {$net eq "NULL"} { utl::error FLW 53 "No clock group net for $group." }
-    }
     sta::worst_slack_cmd max
-    # Partitions: clock pin arrival plus their own insertion
-    foreach partition {cck_bank cck_ingress} {
-        set times {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne $partition} continue
-            lappend times [expr {[clock_pin_arrival [$inst getName]/clk $corner] + [partition_insertion $partition $corner]}]
-        }
-        dict set latencies $partition [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach name [lsort $::partition_clock_pins] {
+        set partition [[[$block findInst $name] getMaster] getName]
+        dict set latencies $name [expr {[clock_pin_arrival $name/clk $corner] + [partition_insertion $partition $corner]}]
     }
-    # The top's own registers, by the mean that the port budgets use
     dict set latencies own [mean_clock_arrival clk $corner]
     return $latencies
 }
 
-# After the tree: delay buffers after the heads of the early groups
+proc clock_group_buffer {group} {
+    if {$group eq "own"} { return clock_group_own }
+    return clock_group_$group
+}
+
+# After the tree: the trunk, then delay buffers ahead of the early groups'
+# buffers
 proc balance_clock_groups {} {
     set block [ord::get_db_block]
+    connect_partition_clocks
     for {set round 1} {$round <= 3} {incr round} {
         estimate_parasitics -placement
         set latencies [clock_group_latencies SS]
@@ -102,10 +156,10 @@ proc balance_clock_groups {} {
         set added 0
         dict for {group latency} $latencies {
             # One BUFx2 on a short net adds about 20 ps at SS
-            set count [expr {int(($latest - $latency) / 20.0)}]
+            set count [expr {int(($latest - $latency) / 20.0 + 0.25)}]
             if {$count < 1} continue
-            set head [$block findInst clock_group_$group]
-            delay_clock_pin [$head findITerm A] $count clock_group_${group}_delay
+            set head [$block findInst [clock_group_buffer $group]]
+            delay_clock_pin [$head findITerm A] $count [clock_group_buffer $group]_delay
             incr added $count
         }
         if {$added == 0} break
