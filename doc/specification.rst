@@ -655,11 +655,18 @@ with the top's.
    ===========  ================  ===============  =========================================
    Block        Size (um)         Utilization      Place
    ===========  ================  ===============  =========================================
-   top die      311.6 x 212.0     not set          1.47 to 1
-   ingress      78.6 x 203.9      54% at start     full-height west strip, 2.2 um in
+   top die      332.8 x 212.0     not set          1.57 to 1
+   ingress      99.8 x 203.9      43% at start     full-height west strip, 2.2 um in
    bank         199.6 x 44.9      52% at start     four stacked, bank 0 north, 8.064 um apart
    top logic    15.1 x 212.0      not set          east strip, 8.064 um east of the banks
    ===========  ================  ===============  =========================================
+
+The ingress was first drawn 78.6 um wide, at the planned 54%. Its slices'
+events meet in the seen table at the middle of the strip, so its wires run
+north and south, and its global route overflowed 35,713 edges on M3 and M5
+in the table's band (run route-26069d5). At 99.8 um wide the same netlist
+routes globally with no overflow, so the top die is 1.57 times as wide as
+tall rather than 1.47.
 
 The ingress is cut into four slice bands, each level with its bank. Its trace
 RAMs stand in a column at its west edge, one in each band, mirrored so that
@@ -697,7 +704,7 @@ by its access. Under the sustained workload every bank reads its four
 register files each cycle but writes only the one that holds the storing
 writer's field, and each trace RAM is written every cycle, so the macros draw
 about 97 mW. With about 60 mW of logic and clock, the checker draws about
-160 mW on 0.066 mm2, 2.4 W/mm2. These are estimates from a typical-only
+160 mW on 0.071 mm2, 2.3 W/mm2. These are estimates from a typical-only
 macro view and have not yet been measured on the layout.
 
 Static IR drop is shared as 0.75% of the supply inside each partition and
@@ -706,7 +713,7 @@ share is 15.75 mV for a current of about 230 mA. An M8 and M9 mesh with one
 source point on each bump was seen to drop 1.3% at 1.6 W/mm2 with each rail's
 bumps 50 um apart, when the points lie on the straps under a 16 um pad. The
 drop grows with the current density and with the square of the pitch, so at
-2.4 W/mm2 a 50 um pitch gives about 2.0% and a 40 um pitch about 1.3%. Each
+2.3 W/mm2 a 50 um pitch gives about 1.8% and a 40 um pitch about 1.2%. Each
 rail's bumps are therefore placed 40 um apart, with source points under a
 16 um pad, on M9 straps of 1.6 um, M8 straps of 1.6 um and M7 straps of
 0.544 um. M8 and M9 straps stand in VDD and VSS pairs every 20 um, so that

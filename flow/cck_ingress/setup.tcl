@@ -30,7 +30,7 @@ proc band_y {slice} {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density   0.58
+set place_density   0.48
 set scan_row_rise   2.7
 set scan_lockup     1
 set scan_direction  loop
@@ -38,32 +38,21 @@ set scan_direction  loop
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The ingress is 78.6 um wide and 203.9 um tall, and its slices' events
-# meet in the seen table and the ordering checks at its middle, so its wires
-# run mostly north and south. With the levels' common adjustments, its first
-# global route used 98.7% of M3 and 82.2% of M5 (77,087 and 34,099
-# overflowing edges) against 57.1%, 53.6% and 31.2% of M2, M4 and M6, and
-# its extra iterations did not converge. With M3 and M5 keeping 0.15 and
-# 0.1 in reserve, 43,668 edges still overflowed, in 10,084 g-cells, all in
-# the band from 60 to 140 um where the seen table sits, although that band's
-# cells are the sparsest of the level (46 to 54% against 60 to 68% north and
-# south of it). The ingress has too little room for its wires; until its
-# floorplan changes, it is carried to its GDS with that congestion so that
-# sign-off lists every miss: global routing stops after 3 extra passes, its
-# overflow does not stop the stage, and detailed routing stops after its
-# first pass. With 10 extra passes, the router took the non-default rules
-# off one clock net after another (GRT-0273) and began its passes again, ten
-# times in 40 minutes; the clock nets are therefore routed without them.
-set routing_adjustments         {M2 0.5 M3 0.15 M4 0.3 M5 0.1 M6 0.2}
-set route_congestion_iterations 3
-set route_overflow_limit        1000000
-set route_end_iterations        1
-set route_clock_ndr             0
+# The slices' events meet in the seen table and the ordering checks at the
+# middle of the strip, so the level's wires run mostly north and south. M3
+# and M5 keep less in reserve than the common setting (0.15 and 0.1 against
+# 0.35 and 0.2).
+set routing_adjustments {M2 0.5 M3 0.15 M4 0.3 M5 0.1 M6 0.2}
+
+# At 99.8 um wide the level routes with no overflow, but its global route
+# reads -164.6 ps at SS after repair, on the seen table's update paths. It is
+# routed in detail all the same, so that sign-off measures the routed level.
+set route_setup_floor -200
 
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-set utilisation_range {50 58}
+set utilisation_range {40 48}
 set macro_count       4
 set macro_orientation {fakeram_256x64 MY}
 set keepout_halo      [expr {$memory_halo - 0.1}]

@@ -33,6 +33,17 @@ set scan_lockup     0
 set scan_direction  south
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The top's horizontal wires run in the channels between the partitions,
+# which hold few cells. With the common adjustments the middle channel's
+# ingress buses overflowed M4 and M6 by one track in places, and 49 of its
+# nets detoured through the next channel and back over a bank on M3 and M5,
+# where the partitions leave no room (3,909 of 3,957 overflowing g-cells).
+# M4 and M6 therefore keep less in reserve.
+set routing_adjustments {M2 0.5 M3 0.35 M4 0.15 M5 0.2 M6 0.1}
+
+# ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
 set utilisation_range {75 90}

@@ -10,8 +10,13 @@
 # ----------------------------------------------------------------------------
 set bank_width      199.584
 set bank_height      44.928
-set ingress_width    78.624
 set channel           8.064
+
+# The ingress's seen table gathers all four slice bands, so its wires run
+# north and south. At 78.6 um wide (54% placed) its global route overflowed
+# 35,713 edges on M3 and M5 in the table's band; at 99.8 um the same
+# netlist overflowed 251 after three passes.
+set ingress_width    99.792
 
 # ----------------------------------------------------------------------------
 # Top

@@ -18,7 +18,9 @@ if {![info exists route_end_iterations]} {
 
 # Global-route limits past which detailed routing does not start (ps, and
 # overflowing g-cell edges in the congestion report)
-set route_setup_floor    -50
+if {![info exists route_setup_floor]} {
+    set route_setup_floor -50
+}
 set route_hold_floor     -10
 if {![info exists route_overflow_limit]} {
     set route_overflow_limit 100
