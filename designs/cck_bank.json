@@ -38,7 +38,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 120,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
@@ -50,7 +50,8 @@
       "+test=wrap",
       "+test=window",
       "+test=seen",
-      "+test=lines"
+      "+test=lines",
+      "+test=epochs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -541,6 +541,16 @@ clock pin sits. Each partition builds its own tree, and the top's tree
 balances its own flops against each partition's insertion delay, so that the
 skew across the hierarchy stays within 100 ps in flat timing.
 
+At the top, a buffer at the clock pin drives the trunk, and one buffer
+beside each partition's clock pin drives that pin alone. The top's own
+registers and clock gates hang on a second buffer at the clock pin, below
+which the tree builder builds their tree. The partitions are kept off that
+tree, because the builder would otherwise match each partition's insertion
+with latency buffers ahead of the top's registers and place the partitions'
+pins behind its own levels, nearly doubling the insertion. Delay buffers
+ahead of the early groups then bring the top's registers and each partition
+(pin arrival plus insertion) to one latency at SS.
+
 Clock gates are ICGx1_ASAP7_75t_R cells behind cck_clock_gate. Their test
 enable is scan_en, so every gate passes the clock in mode shift. Each macro
 clock pin is gated by its access, because the macros' clock energy dominates
@@ -750,7 +760,20 @@ record and read at the fixed latency. Its runs are below.
                    consecutive cycles, sequences over the whole 14-bit range
    test=lines      2,080 stores to every line of every bank, so each version
                    counter passes bit 11, with loads of old fields
+   test=epochs     2 x 8,192 stores and seven more to every line of every
+                   bank, so each version counter changes epoch twice, with
+                   every writer's last word loaded at each change (make
+                   bench and the bank's sign-off, 1.33 million cycles)
    ==============  ============================================================
+
+The bank's mutant draw leaves one survivor that no bench can catch:
+u_judge.row_distance[13] stuck at 0. The ingress sends another writer's row
+entry as valid only when it is less than 2^13 behind the diagonal (section
+5.4), so bit 13 of that distance is 0 for every valid entry that reaches
+the bank. test=epochs makes two epoch changes per line, and with two an
+epoch bit stuck at 0 stays unseen for the old writer and for the second
+change's writer, and one stuck at 1 for the first change's writer. A third
+change would close that for about half as much run time again.
 
 The same bench runs at BANK_LINES = 64 (make bench-64). Two scripts of the
 project cover what the bench cannot: make four-state runs the elaborated RTL

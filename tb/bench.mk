@@ -5,7 +5,7 @@
 BENCH_DIR     ?= build/tb
 BENCH_JOBS    ?= 4
 BENCH_PERIOD  ?= 1
-BENCH_RUNS    ?= workload review reset config trace storm wrap window seen lines
+BENCH_RUNS    ?= workload review reset config trace storm wrap window seen lines epochs
 BENCH_FLAGS   ?=
 BENCH_ICG     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 

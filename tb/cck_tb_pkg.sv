@@ -1492,6 +1492,121 @@ package cck_tb_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Run epochs
+    // ------------------------------------------------------------------------
+
+    // A load of a word whose field the line still holds gets PASS or STALE
+    function void want_held(int slot);
+      if (!accepted)
+        model_check(0, $sformatf("slot %0d wanted a held word in a dropped cycle", slot));
+      else
+        model_check(model.verdict[slot] == V_PASS || model.verdict[slot] == V_STALE,
+                    $sformatf("slot %0d: hand PASS or STALE, model %s", slot,
+                              verdict_name(model.verdict[slot])));
+    endfunction
+
+    // Every line of every bank in turn takes 2 x 8,192 stores and seven
+    // more, so that its version counter counts through all 14 bits and
+    // changes epoch twice (design specification, section 6.2). All eight
+    // writers store the line first. The old writer never stores it again:
+    // its field is kept at the first change, which drops nothing, and
+    // dropped at the second. Every other writer stores the line again in
+    // the second epoch and keeps its field through both changes. One writer
+    // makes the store before each change, the change and the seven stores
+    // after it, while every writer's last word of the line is loaded, one a
+    // cycle, so a field dropped or kept at the wrong store count, or at the
+    // wrong change, shows as a wrong UNWRITTEN. In between, agents load
+    // recent words and the old writer's word, so that old and new fields
+    // are marked and their ages compared as the counter passes each bit.
+    function void run_epochs();
+      localparam int EPOCH_STORES = 8192;
+      localparam int LOAD_PERCENT = 25;
+      int           offset [SLICES];
+      logic [33:0]  line [SLICES];
+      logic [63:0]  last_word [SLICES][AGENTS];
+      int           run_writer [SLICES];
+      int           run_left [SLICES];
+      int           old, turner [2], change, writer, checked, depth, round_at, c, i;
+      logic [63:0]  data;
+
+      fresh("epochs");
+      scatter();
+      for (int s = 0; s < SLICES; s++) offset[s] = pick(BL);
+      round_at = EPOCH_STORES + AGENTS;
+
+      for (int n = 0; n < BL; n++) begin
+        phase     = $sformatf("epochs step %0d", n);
+        old       = pick(AGENTS);
+        turner[0] = (old + 1 + pick(AGENTS - 1)) % AGENTS;
+        turner[1] = (old + 1 + pick(AGENTS - 2)) % AGENTS;
+        if (turner[1] == turner[0]) turner[1] = (old + AGENTS - 1) % AGENTS;
+        for (int s = 0; s < SLICES; s++) begin
+          line[s]     = line_at(s, (n + offset[s]) % BL);
+          run_left[s] = 0;
+        end
+
+        // Stores 1 to 8: every writer once, the old writer first
+        for (int k = 0; k < AGENTS; k++) begin
+          writer = (old + k) % AGENTS;
+          for (int s = 0; s < SLICES; s++) last_word[s][writer] = st(line[s], writer);
+          tick();
+        end
+
+        for (c = AGENTS + 1; c < 2 * EPOCH_STORES + AGENTS; c++) begin
+          // Writer of store c. The change's writer stores from the store
+          // before the change to the seventh after it, and the loads of
+          // the stores from the change on check every writer's field. Then
+          // every writer but the old one stores once, in the second epoch.
+          checked = -1;
+          change  = (c + 1) / EPOCH_STORES - 1;
+          if ((c + 1) % EPOCH_STORES <= AGENTS) begin
+            if ((c + 1) % EPOCH_STORES == 0)
+              phase = $sformatf("epochs step %0d change %0d", n, change + 1);
+            else
+              checked = (old + (c + 1) % EPOCH_STORES - 1) % AGENTS;
+            for (int s = 0; s < SLICES; s++) begin
+              run_writer[s] = turner[change];
+              run_left[s]   = 0;
+            end
+          end else if (c >= round_at && c < round_at + AGENTS - 1) begin
+            phase = $sformatf("epochs step %0d", n);
+            for (int s = 0; s < SLICES; s++)
+              run_writer[s] = (old + 1 + c - round_at) % AGENTS;
+          end else begin
+            for (int s = 0; s < SLICES; s++) begin
+              if (run_left[s] == 0) begin
+                run_writer[s] = (old + 1 + pick(AGENTS - 1)) % AGENTS;
+                run_left[s]   = 1 + pick(4);
+              end
+              run_left[s]--;
+            end
+          end
+
+          for (int s = 0; s < SLICES; s++) begin
+            last_word[s][run_writer[s]] = st(line[s], run_writer[s]);
+            i = line[s][8:2];
+            if (checked >= 0) begin
+              ld(line[s], (checked + 1 + pick(AGENTS - 1)) % AGENTS, last_word[s][checked]);
+            end else if (chance(LOAD_PERCENT)) begin
+              depth = pick(100);
+              if (depth < 15)      data = last_word[s][old];
+              else if (depth < 70) data = line_words[s][i][0];
+              else                 data = line_words[s][i][1 + pick(2)];
+              ld(line[s], pick(AGENTS), data);
+            end
+          end
+          tick();
+
+          if (checked >= 0)
+            for (int s = 0; s < SLICES; s++)
+              if (change == 1 && checked == old) want(4 + s, V_UNWRITTEN);
+              else                               want_held(4 + s);
+        end
+      end
+      idle(4);
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Whole run
     // ------------------------------------------------------------------------
 
@@ -1512,6 +1627,7 @@ package cck_tb_pkg;
         "window":   run_window();
         "seen":     run_seen();
         "lines":    run_lines();
+        "epochs":   run_epochs();
         default:    return 1'b0;
       endcase
 
