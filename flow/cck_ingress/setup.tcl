@@ -30,7 +30,11 @@ proc band_y {slice} {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density   0.48
+# The placer packs the cells to 0.58 and leaves the rest of the wide strip
+# free. Spread to 0.48, the seen table's update paths read -164.6 ps at
+# global route after repair, against -46.6 ps at 0.58, with no overflow in
+# either.
+set place_density   0.58
 set scan_row_rise   2.7
 set scan_lockup     1
 set scan_direction  loop
@@ -43,11 +47,6 @@ set scan_direction  loop
 # and M5 keep less in reserve than the common setting (0.15 and 0.1 against
 # 0.35 and 0.2).
 set routing_adjustments {M2 0.5 M3 0.15 M4 0.3 M5 0.1 M6 0.2}
-
-# At 99.8 um wide the level routes with no overflow, but its global route
-# reads -164.6 ps at SS after repair, on the seen table's update paths. It is
-# routed in detail all the same, so that sign-off measures the routed level.
-set route_setup_floor -200
 
 # ----------------------------------------------------------------------------
 # Floorplan check
