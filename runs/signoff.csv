@@ -1,0 +1,18 @@
+name,figure,value
+cck_bank,bench_cycles,3116
+cck_bank,bench_events_per_kcycle,8000
+cck_bank,bench_latency_cycles,13
+cck_bank,bench_traffic_end_ns,3084
+cck_bank,bench_traffic_start_ns,84
+cck_bank,cell_area_um2,3718.09
+cck_bank,core_area_um2,8531.05
+cck_bank,die_area_um2,8966.91
+cck_bank,excepted_endpoints,0
+cck_bank,exceptions,2
+cck_bank,hold_slack_ns,-0.001511
+cck_bank,period_ns,1
+cck_bank,power_mw,27.767
+cck_bank,setup_slack_ns,0.016812
+cck_bank,synth_cells,20149
+cck_bank,timed_endpoints,19718
+cck_bank,wire_length_um,208843
