@@ -24,8 +24,8 @@ covers it. Bench runs are named by their plusargs.
    ====  ==================================================  ========  ==================================================  ===========================================
    No.   Failing case                                        Severity  Fix                                                 Covered by
    ====  ==================================================  ========  ==================================================  ===========================================
-   R1    Sequences and versions wrap: a writer that stores   high      Sequences judged by distance behind the writer's    bench test=wrap; bank Murphi model at
-         8,300 times elsewhere makes an old seen entry look            diagonal; seen entries and updates 2^13 or more     3-bit sequences and versions
+   R1    Sequences and versions wrap: a writer that stores   high      Sequences judged by distance behind the writer's    bench test=wrap, test=epochs; bank Murphi
+         8,300 times elsewhere makes an old seen entry look            diagonal; seen entries and updates 2^13 or more     model at 3-bit sequences and versions
          newer, and a line stored 16,385 times aliases an              behind are dropped; an epoch bit per field clears
          old field's version to age 1.                                 fields two epochs old (specification 5.2, 5.3,
                                                                        6.2, rule O6).
