@@ -37,6 +37,11 @@ views are estimates.
    route-26069d5    cck_ingress  detail rt.  -124.7    -47,112   -3.1   35,713    35,410  57.7%
    signoff-26069d5  cck_ingress  sign-off    -124.7    -47,110   -3.1   n/a       1,963   57.7%
    cts-26069d5      cck_top      clock tree  -261.8    -1,433    -20.3  n/a       n/a     n/a
+   cts-ae5ded3      cck_top      clock tree  -51.4     -53.2     +9.9   n/a       n/a     82.0%
+   route-ae5ded3    cck_top      global rt.  n/a       n/a       n/a    3,957     n/a     82.0%
+   route-b8d7a10    cck_ingress  global rt.  -164.6    -28,417   +10.0  0         n/a     45.3%
+   route-505d2d7    cck_ingress  global rt.  -46.6     -1,018    +8.9   0         n/a     45.1%
+   signoff-fdf31a5  cck_bank     sign-off    +16.8     0.0       -1.5   n/a       72      57.3%
    ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
 
 Runs from cts-94b581c on give hold at FF after extraction where routed, and
@@ -46,6 +51,13 @@ edges (10,056 g-cells), in the clean run of make signoff (first-pass.rst,
 section 7). signoff-26069d5 is the sign-off run of cck_ingress in that run,
 and signoff-1922d63 is the sign-off run of cck_bank on the database of
 route-1922d63, with the configuration of commit 1922d63.
+
+The top's global-route overflow at route-ae5ded3 counts g-cells (4,287
+edges); cts-ae5ded3 and route-ae5ded3 ran on the 78.6 um ingress's views.
+The ingress's runs at b8d7a10 and 505d2d7 differ in placement density
+(0.48 and 0.58), and their utilization is after the clock tree.
+signoff-fdf31a5 is the bank's whole run with test=epochs, which recorded
+runs/signoff.csv.
 
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
 and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts
@@ -61,3 +73,4 @@ from partitions without clock trees (section 3 of the placement record).
 * First mutation run: mutants.rst
 * Clock tree and routing of cck_bank, first try: route-bank.rst
 * First full pass, clock trees to GDS and sign-off: first-pass.rst
+* Top clock tree, wider ingress, top GDS: second-pass.rst

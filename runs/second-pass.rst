@@ -147,3 +147,31 @@ within the stage's -50 ps floor.
 The clock branches' balance with routed parasitics remains a weakness of the
 flow: the register tree's long wires read later at global route than the
 placement estimate that the balancing used.
+
+5 Ingress to GDS
+================
+
+Run route-505d2d7 (cck_ingress, 6 threads) went on to detailed routing,
+which ended clean after nine passes in 68 minutes::
+
+   [INFO DRT-0199]   Number of violations = 21925.      (first pass)
+   [INFO DRT-0199]   Number of violations = 6761.
+   [INFO DRT-0199]   Number of violations = 5439.
+   [INFO DRT-0199]   Number of violations = 0.          (ninth pass)
+   detailed route: 0 violations
+
+.. table:: Ingress routed at 78.6 and 99.8 um (flow, extracted)
+
+   ==============================  ===============  ===============
+   Figure                          route-26069d5    route-505d2d7
+   ==============================  ===============  ===============
+   Router violations               35,410           0
+   SS setup WNS / TNS (ps)         -124.7 / -47112  -64.6 / -9941
+   FF hold WNS (ps)                -3.1             -4.6
+   Cells                           42,861           42,833
+   Utilization after routing       57.7%            45.3%
+   ==============================  ===============  ===============
+
+The final stage added fill and wrote the netlist, parasitics and GDS, and
+the hand-off views were written from the routed database, one corner a
+session.
