@@ -175,3 +175,44 @@ which ended clean after nine passes in 68 minutes::
 The final stage added fill and wrote the netlist, parasitics and GDS, and
 the hand-off views were written from the routed database, one corner a
 session.
+
+6 Top clock tree on the global routes
+=====================================
+
+With the wider ingress, the top's clock-tree stage (cts-5ed215f, 8
+threads) balanced its groups within 23 ps at SS and 9 ps at FF and met hold
+after 1,428 buffers. Its route stage then stopped in hold repair at the
+buffer limit (RSZ-0060, 1,369 buffers), because the global routes moved the
+clocks::
+
+   SS   setup_wns_ps   -144.2  tns_ps    -1284.4  hold_wns_ps    -50.0  tns_ps    -3607.2
+   FF   setup_wns_ps     71.5  tns_ps        0.0  hold_wns_ps    -56.7  tns_ps   -14779.6
+
+The placement estimate takes every clock wire as M5, but the global router
+ran the top's leaf clock nets on M2 and M3 (3,191 and 1,473 um of guides
+against 1,821 on M5). Measured again with global-route parasitics, the
+partitions' pins moved by 5 ps, while the top's own registers came 53 ps
+later at SS and 37 ps at FF, and its ungated register tree 60 ps later than
+its gated branches. The worst hold path ran from bank 3 into one of the
+top's verdict registers on that tree::
+
+    112.8 ^ u_bank3/clk (cck_bank)
+    383.2 v u_bank3/vd_ld_line[29] (cck_bank)
+    474.7 ^ ld_line_q[125]$_DFF_P_/CLK           (capture clock)
+    -56.7 slack (VIOLATED)
+
+The route stage now balances a level's clock again on the global routes
+when the level has its own balancing (the top): the top's branches first,
+then the groups, with incremental global routes between rounds, and a new
+global route after them::
+
+   [INFO FLW-0042] Round 1 at SS: 14 branches, means 687.8 to 760.1 ps, target 760.1; 32 delay buffers on 13 branches.
+   [INFO FLW-0055] Clock groups at SS: u_bank0 795.7 u_bank1 792.3 u_bank2 798.9 u_bank3 789.9 u_ingress 785.5 own 787.7
+   [INFO FLW-0055] Clock groups at FF: u_bank0 442.4 u_bank1 438.5 u_bank2 436.5 u_bank3 421.8 u_ingress 423.9 own 444.6
+
+Hold at FF before repair went from -56.7 to -24.0 ps (TNS -14,780 to
+-1,805 ps). The insertion rose to about 790 ps at SS, since every group
+now meets the latest branch. A step of 20 ps a delay buffer undershoots
+the 25 ps that one adds on the routed estimate, so the last round
+overshoots by up to 20 ps; that rounding is a known weakness, as in the
+partitions' branch balancing.

@@ -143,32 +143,53 @@ proc clock_group_buffer {group} {
     return clock_group_$group
 }
 
-# After the tree: the trunk, then delay buffers ahead of the early groups'
-# buffers
-proc balance_clock_groups {} {
+# Delay buffers ahead of the early groups' buffers, in rounds, with the
+# parasitics that the stage has (-placement or -global_routing)
+proc balance_group_rounds {parasitics} {
     set block [ord::get_db_block]
-    connect_partition_clocks
     for {set round 1} {$round <= 3} {incr round} {
-        estimate_parasitics -placement
+        estimate_parasitics $parasitics
         set latencies [clock_group_latencies SS]
         set latest [tcl::mathfunc::max {*}[dict values $latencies]]
         utl::info FLW 54 "Clock groups, round $round, at SS: [dict map {group value} $latencies {format %.1f $value}]"
-        set added 0
+        set counts {}
         dict for {group latency} $latencies {
             # One BUFx2 on a short net adds about 20 ps at SS
             set count [expr {int(($latest - $latency) / 20.0 + 0.25)}]
-            if {$count < 1} continue
+            if {$count >= 1} { dict set counts $group $count }
+        }
+        if {![dict size $counts]} break
+        dict for {group count} $counts {
             set head [$block findInst [clock_group_buffer $group]]
             delay_clock_pin [$head findITerm A] $count [clock_group_buffer $group]_delay
-            incr added $count
         }
-        if {$added == 0} break
         global_connect
         detailed_placement
     }
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     foreach corner $::corners {
         set latencies [clock_group_latencies $corner]
         utl::info FLW 55 "Clock groups at $corner: [dict map {group value} $latencies {format %.1f $value}]"
     }
+}
+
+# After the tree: the trunk, then the groups balanced
+proc balance_clock_groups {} {
+    connect_partition_clocks
+    balance_group_rounds -placement
+}
+
+# After global routing: the top's branches and the groups balanced again.
+# The placement estimate takes every clock wire as M5, but the top's leaf
+# nets run on M2 and M3 and its register tree on long wires. With
+# global-route parasitics the top's registers read 53 ps later at SS than
+# the partitions, and its register tree 60 ps later than its gated branches
+# at FF, which cost 56.7 ps of hold on the banks' verdict registers.
+proc rebalance_clock_groups {} {
+    set ::partition_clock_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend ::partition_clock_pins [$inst getName] }
+    }
+    balance_clock_gates -global_routing
+    balance_group_rounds -global_routing
 }

@@ -66,6 +66,10 @@ proc delay_clock_pin {iterm count prefix} {
     lassign [[$iterm getInst] getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
         set name ${prefix}_[incr ::clock_delay_count]
+        # A later stage's session counts again from 1
+        while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+            set name ${prefix}_[incr ::clock_delay_count]
+        }
         set buffer [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
@@ -124,10 +128,10 @@ proc clock_branches {} {
     return $branches
 }
 
-proc balance_clock_gates {} {
+proc balance_clock_gates {{parasitics -placement}} {
     set target ""
     for {set round 1} {$round <= 3} {incr round} {
-        estimate_parasitics -placement
+        estimate_parasitics $parasitics
         set branches [clock_branches]
         if {[dict size $branches] < 2} {
             utl::info FLW 41 "[dict size $branches] clock branch, nothing to balance."
@@ -143,22 +147,21 @@ proc balance_clock_gates {} {
             if {[llength [dict get $branch times]] > 1} { set high [expr {max($high, $time)}] }
         }
         if {$target eq ""} { set target $high }
-        set added 0
-        set delayed 0
+        set counts {}
         dict for {key branch} $branches {
             set count [expr {int(($target - [mean [dict get $branch times]]) / $::clock_delay_step + 0.5)}]
-            if {$count < 1} continue
-            delay_clock_pin [dict get $branch iterm] $count clock_branch_delay
-            incr added $count
-            incr delayed
+            if {$count >= 1} { dict set counts $key $count }
         }
         utl::info FLW 42 [format "Round %d at SS: %d branches, means %.1f to %.1f ps, target %.1f; %d delay buffers on %d branches." \
-            $round [dict size $branches] $low $high $target $added $delayed]
-        if {$added == 0} break
+            $round [dict size $branches] $low $high $target [tcl::mathop::+ 0 {*}[dict values $counts]] [dict size $counts]]
+        if {![dict size $counts]} break
+        dict for {key count} $counts {
+            delay_clock_pin [dict get $branches $key iterm] $count clock_branch_delay
+        }
         global_connect
         detailed_placement
     }
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
 }
 
 # ----------------------------------------------------------------------------

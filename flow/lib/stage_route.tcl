@@ -16,6 +16,19 @@ read_constraints
 # ----------------------------------------------------------------------------
 route_globally
 estimate_parasitics -global_routing
+
+# A level's own clock balance, measured again on the global routes, and the
+# level routed globally again. The resizer then stops on the routes'
+# parasitics (EST-0104) until they are estimated from placement once.
+set balance_hook $flow_dir/$level/clock_balance.tcl
+if {[file exists $balance_hook]} {
+    source $flow_dir/lib/clock_tree.tcl
+    source $balance_hook
+    rebalance_clock_groups
+    route_globally
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+}
 report_corners global_route
 repair_routed
 report_corners global_repair

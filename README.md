@@ -18,32 +18,33 @@ models in [doc/models.rst](doc/models.rst). Runs are recorded in
 
 ## Status
 
-The design is **not signed off**. The first full pass has taken the bank
-and the ingress to GDS and through `signoff run`, and their misses stand in
-`signoff/pending`. The bank routes clean and misses sign-off by small
-margins. The ingress does not route: its seen table's wiring overflows M3
-and M5 in the middle of the level (runs/first-pass.rst, section 4), and it
-is carried to its GDS with 35,410 router violations. The top's clock-tree
-stage stops in its hold repair (section 6 of that record), so the top has
-no routed database yet, and flat timing has not run. The RTL is frozen at
-commit fa4693e (specification, section 19).
+The design is **not signed off**. The bank routes clean and misses
+sign-off by small margins (signoff/pending). The ingress has been widened
+from 78.6 to 99.8 um, because its seen table's wiring overflowed M3 and M5
+at the planned width; it now routes clean and misses sign-off on setup by
+64.6 ps (runs/second-pass.rst, sections 4 and 5). The top's clock tree now feeds the
+partitions' clock pins from the port by a trunk of their own and balances
+its own registers to them, which took its insertion from 968 to 668 ps at
+SS and let hold repair finish (section 1 of that record); its global route
+ends with no overflow. The top's routed database, GDS, sign-off run and
+flat timing follow the ingress's routing. The RTL is frozen at commit
+fa4693e (specification, section 19).
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, protocol models | closed |
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
-| Mutants and coverage of the top | closed at the landing checks (coverage 100%, mutants 26 of 30 and 17 of 20) |
-| Mutants of the bank's own draw | open: 22 of 30 (bar 26), survivors in single lines' epoch logic and counter bits 10 to 12 |
-| Synthesis and placement of every level | closed, on ideal clocks |
-| Bank: clock tree, routing, GDS, hand-off views | closed to GDS: 0 router violations, SS setup +18.1 ps, FF hold +3.6 ps (flow, extracted) |
-| Bank: sign-off | open: hold at FF -1.5 ps on two scan-in paths, slew, port buffers, clock-pin slew at TT, 72 M4 DRC markers at a register file, mutants, record (signoff/pending) |
-| Ingress: routing, GDS, sign-off | open: GDS with 35,410 router violations after 35,713 overflowing edges at global route in the seen table's band; sign-off setup -124.7 ps, hold -3.1 ps; the floorplan needs more room |
-| Top: clock tree against the partitions, routing, GDS | open: the clock groups balance within 7 ps at SS (965 to 973 ps), but hold repair stops at its buffer limit; no routed top |
+| Mutants and coverage | bank 29 of 30 and 20 of 20 (test=epochs), top 28 of 30 and 20 of 20, coverage 100% |
+| Synthesis and placement of every level | closed |
+| Bank: clock tree, routing, GDS, hand-off views | closed to GDS: 0 router violations |
+| Bank: sign-off | open: hold at FF -1.5 ps on two scan-in paths, slew, port buffers, clock-pin slew at TT, 72 M4 DRC markers at a register file (signoff/pending); figures recorded in runs/signoff.csv |
+| Ingress: routing, GDS, sign-off | open: 99.8 um wide, 0 router violations; sign-off setup -64.6 ps on 511 endpoints, slew, port buffers, two clock pins at TT, 38 M4 markers at a trace RAM (signoff/pending); hold, LVS and routing pass; figures recorded |
+| Top: clock tree, routing, GDS | open: groups balanced within 7 ps at SS, hold repair met, global route with no overflow on the earlier ingress; routing waits for the ingress |
 | Flat timing at SS and FF, skew across the hierarchy | open: needs the top's sign-off run (scripts/flat_timing.tcl is ready) |
-| Static IR drop | bank 0.485% against 0.75%; top not yet run |
+| Static IR drop | bank 0.485% and ingress 0.626% against 0.75%; top not yet run |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
-| Scan flush of routed netlists | bank and ingress pass on their routed netlists; top open |
-| make signoff from a clean checkout | run once; partitions to GDS and sign-off, top stops at its clock tree (runs/first-pass.rst, section 7) |
+| Scan flush of routed netlists | bank and ingress pass on all eight chains; top open |
+| make signoff from a clean checkout | run once at 26069d5 (runs/first-pass.rst, section 7), before the top's clock fix |
 
 ## Targets and measured results
 
@@ -54,21 +55,21 @@ the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | bank routed: sign-off setup +16.8 ps at SS, hold -1.5 ps at FF (two scan-in paths) | signoff-1922d63 |
-| | | ingress routed: sign-off setup -124.7 ps at SS, hold -3.1 ps at FF | signoff-26069d5 |
+| Clock | 1.0 GHz at SS | bank routed: sign-off setup +16.8 ps at SS, hold -1.5 ps at FF (two scan-in paths) | signoff-fdf31a5 |
+| | | ingress routed: sign-off setup -64.6 ps at SS, hold +0.7 ps at FF | signoff-90a0d67 |
 | | | top placed: +61.6 ps (ideal clocks); no routed top | place-fa4693e |
 | Latency | fixed, at most 15 cycles | 13 cycles; gate-level runs of the bank's netlists pass | signoff bench at 517155c; signoff gatesim, bank, 8761e33 |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | signoff bench, commit 517155c |
 | Cells, bank | 20,000 estimate | 24,017 routed (20,149 synthesized) | route-1922d63 |
-| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,861 routed (32,705 synthesized) | route-26069d5 |
+| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,833 routed (32,705 synthesized) | route-505d2d7 |
 | Cells, top own logic | 9,000 estimate (5,000 corrected) | 4,917 synthesized | synthesis, commit fa4693e |
-| Utilization | banks 52%, ingress 54% at start | bank 52.9% placed, 57.3% routed; ingress 57.7% routed | route-1922d63, route-26069d5 |
-| Top outline | about 1.5 to 1, channels at most 10 um | 311.6 x 212.0 um (1.47), 8.064 um | floorplan, commit fa4693e |
-| SLVT share | at most 25% | bank 0.4%, ingress 0.1% routed | route-1922d63, route-26069d5 |
+| Utilization | banks 52%, ingress 54% at start | bank 52.9% placed, 57.3% routed; ingress 42.5% placed at 99.8 um (54% at 78.6 um did not route) | route-1922d63, route-505d2d7 |
+| Top outline | about 1.5 to 1, channels at most 10 um | 332.8 x 212.0 um (1.57), 8.064 um | floorplan, commit b8d7a10 |
+| SLVT share | at most 25% | bank 0.4%, ingress 0.1% routed | route-1922d63, route-505d2d7 |
 | Scan | eight chains per partition | eight per level; flush of placed netlists passes | check-floorplan, scan-flush |
-| Skew across the hierarchy | within 100 ps | bank alone 92.1 ps, ingress alone 53.6 ps (sign-off clock_skew); top clock groups within 7 ps at SS and 68 ps at FF before repair; flat figure not yet run | signoff-1922d63, signoff-26069d5, cts of cck_top at 26069d5 |
-| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.624%; top not yet run | signoff-1922d63, signoff-26069d5 |
-| Power | about 150 to 175 mW for the checker (estimate) | bank 27.8 mW on the workload, 19.6 mW of it macros (estimate: typical-only macro views) | signoff-1922d63 |
+| Skew across the hierarchy | within 100 ps | bank alone 92.1 ps, ingress alone 57.9 ps (sign-off clock_skew); flat figure not yet run | signoff-fdf31a5, signoff-90a0d67 |
+| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.626% (4.4 mV); top not yet run | signoff-fdf31a5, signoff-90a0d67 |
+| Power | about 150 to 175 mW for the checker (estimate) | bank 27.8 mW on the workload, 19.6 mW of it macros; ingress 34.0 mW, 8.8 mW of it macros (estimates: typical-only macro views) | signoff-fdf31a5, signoff-90a0d67 |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301 |
 | Flat timing at SS and FF | boundary paths within budget | not yet run | |
 
