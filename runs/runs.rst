@@ -42,6 +42,14 @@ views are estimates.
    route-b8d7a10    cck_ingress  global rt.  -164.6    -28,417   +10.0  0         n/a     45.3%
    route-505d2d7    cck_ingress  global rt.  -46.6     -1,018    +8.9   0         n/a     45.1%
    signoff-fdf31a5  cck_bank     sign-off    +16.8     0.0       -1.5   n/a       72      57.3%
+   route-505d2d7    cck_ingress  detail rt.  -64.6     -9,941    -4.6   0         0       45.3%
+   signoff-90a0d67  cck_ingress  sign-off    -64.6     -9,941    +0.7   n/a       38      45.3%
+   cts-5ed215f      cck_top      clock tree  -12.4     -22.7     +9.6   n/a       n/a     83.0%
+   route-5ed215f    cck_top      global rt.  -144.2    -1,284    -56.7  0         n/a     83.0%
+   route-c1394ee    cck_top      global rt.  -88.7     -338.8    +9.5   0         n/a     83.1%
+   route-c1394ee    cck_top      detail rt.  -23.6     -60.5     -9.4   0         0       83.1%
+   signoff-c1394ee  cck_top      sign-off    -23.6     -60.6     -8.3   n/a       300     83.1%
+   flat-c1394ee     all          flat STA    -71.7     -9,086    -10.5  n/a       n/a     n/a
    ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
 
 Runs from cts-94b581c on give hold at FF after extraction where routed, and
@@ -57,7 +65,11 @@ edges); cts-ae5ded3 and route-ae5ded3 ran on the 78.6 um ingress's views.
 The ingress's runs at b8d7a10 and 505d2d7 differ in placement density
 (0.48 and 0.58), and their utilization is after the clock tree.
 signoff-fdf31a5 is the bank's whole run with test=epochs, which recorded
-runs/signoff.csv.
+runs/signoff.csv, and signoff-90a0d67 the ingress's run on route-505d2d7.
+flat-c1394ee is make flat-timing on those three sign-off runs' netlists and
+parasitics. route-5ed215f stopped in hold repair at its buffer limit (its hold column
+is before repair); route-c1394ee balanced the top's clock again on the
+global routes (second-pass.rst, sections 6 and 7).
 
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
 and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts

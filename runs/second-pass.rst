@@ -216,3 +216,102 @@ now meets the latest branch. A step of 20 ps a delay buffer undershoots
 the 25 ps that one adds on the routed estimate, so the last round
 overshoots by up to 20 ps; that rounding is a known weakness, as in the
 partitions' branch balancing.
+
+7 Top to GDS
+============
+
+Run route-c1394ee (cck_top, 8 threads) repaired the rebalanced global
+route to -88.7 ps of setup at SS and +9.5 ps of hold at FF (834 hold
+buffers), with no overflow, and detailed routing ended clean after seven
+passes in 19 minutes::
+
+   [INFO DRT-0199]   Number of violations = 3432.      (first pass)
+   [INFO DRT-0199]   Number of violations = 0.         (seventh pass)
+   detailed route: 0 violations
+
+The worst setup paths at global route were the half-cycle scan hops (bank 0
+into the top's chains, -88.7 ps; the ingress into bank 3, -52.4 ps) and
+three bits of the error record (-13.6 ps). After extraction the top read
+-23.6 ps of setup at SS and -9.4 ps of hold at FF (-4.5 ps after fill); the
+flow's hold margin of 10 ps at global route was not enough for the routed
+wires.
+
+.. table:: Top routed (flow, extracted, after fill)
+
+   ==============================  ===============
+   Figure                          route-c1394ee
+   ==============================  ===============
+   Router violations               0
+   SS setup WNS / TNS (ps)         -23.6 / -60.5
+   FF hold WNS / TNS (ps)          -4.5 / -153.0
+   Cells (without fill)            9,661
+   Insertion at SS / FF (ps)       700.5 / 388.3
+   Partition pins at SS (ps)       299.6 to 379.9
+   ==============================  ===============
+
+8 Sign-off of the top and flat timing
+=====================================
+
+The top's sign-off run (signoff-c1394ee, 12 threads, 28 minutes) ran to the
+end on the partitions' GDS and RTL, in both modes at every corner::
+
+   SIGNOFF FAIL cck_top (not signed off): 23 passed; failed: macros, ir, drc, slack, electrical, levels, record
+
+It passed the bench, gate-level runs (20 of 20), mutants (28 of 30, 20 of
+20), equivalence, routing, LVS by tracing, clocks and the SDC checks. Its
+misses are in signoff/pending. The two largest are new:
+
+* Static IR drop is 4.82% on VDD and 7.58% on VSS against 2.25%. The drop
+  gathers at x = 160 to 240 um in every bank's band (53.1 mV worst, in
+  bank 3), while the partitions alone drop 0.49% and 0.63% with ideal
+  supplies at their pins, so the top grid's feed into the banks' M6 pins
+  is the first suspect. It was not diagnosed in this pass.
+* 861 ports meet logic with no buffer, and the west inputs' short wires
+  into the ingress miss hold by up to 8.3 ps at TT.
+
+.. table:: Top sign-off figures (signoff-c1394ee)
+
+   ==================================  ======================
+   Figure                              Value
+   ==================================  ======================
+   Setup at SS (mode func)             -23.6 ps, 5 endpoints
+   Hold at SS / TT / FF                -3.7 / -8.3 / -7.9 ps
+   IR drop VDD / VSS                   4.82% / 7.58%
+   Power on the workload (estimate)    148.4 mW
+   DRC markers outside stock classes   300 (M4.S.2, M4.W.5)
+   ==================================  ======================
+
+The power figure counts the macros by their typical-only views and the
+specification's figures, so it is an estimate.
+
+The routed top's netlist, with the partitions' routed netlists in place,
+flushes on all eight chains (3,304 to 3,306 cells each), and its final
+floorplan check passes 19 of 19. The ingress's final check, which failed on
+the narrow ingress's buffered chain end, passes 20 of 20.
+
+Flat timing (make flat-timing, sta, both levels' final netlists with the
+sign-off runs' parasitics, one copy of the partition parasitics for each
+instance) ran at both corners::
+
+   design  worst setup slack -71.7 ps  total negative -9086.2 ps
+   skew    register clock arrivals spread 84.1 ps over 27854 registers, limit 100
+   design  worst hold slack -10.5 ps  total negative -1565.9 ps
+   skew    register clock arrivals spread 63.4 ps over 27854 registers, limit 100
+
+Skew across the hierarchy is within the specification's 100 ps at both
+corners. The worst setup path in the flat design is the ingress-to-bank-3
+scan hop (-71.7 ps, half a cycle in mode func), worse than in the top's
+own run (-23.6 ps), where the partitions are timed by their Liberty views.
+The worst hold path runs from the west inputs into the ingress, as at the
+top.
+
+The boundary table's first run read every group as untimed, because the
+timer keeps no arrival on a hierarchical pin, and the script did not count
+that as a failure. It now reads the leaf pins just inside each copy and
+fails on an untimed group. Its used share then counts the wires inside the
+receiving side, and for a path between partitions the receiving
+partition's own path as well, so it reports several hundred ps over
+budgets whose paths have positive slack. The slacks in that table are
+sound, and the budgets are not yet judged faithfully; the self-test with a
+slowed ingress passes for the same reason. This is listed in
+signoff/pending.

@@ -173,14 +173,34 @@ foreach {copy level} $copies {
         set used -1e9
         set slack 1e9
         foreach pin $pins {
-            if {$side eq "max"} {
-                set arrival [get_property $pin arrival_max_rise]
-                set arrival_fall [get_property $pin arrival_max_fall]
-                set pin_slack [get_property $pin slack_max]
-            } else {
-                set arrival [get_property $pin arrival_min_rise]
-                set arrival_fall [get_property $pin arrival_min_fall]
-                set pin_slack [get_property $pin slack_min]
+            # The timer keeps no arrival on a hierarchical pin, so each is
+            # read at the leaf pins just inside the partition: the loads of
+            # an input, the driver of an output
+            set leaves {}
+            foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+                if {[get_property $leaf is_hierarchical]} continue
+                set leaf_direction [get_property $leaf direction]
+                if {($direction eq "input" && $leaf_direction eq "input") || ($direction eq "output" && $leaf_direction eq "output")} {
+                    lappend leaves $leaf
+                }
+            }
+            set arrival ""
+            set arrival_fall ""
+            set pin_slack INF
+            foreach leaf $leaves {
+                if {$side eq "max"} {
+                    set rise [get_property $leaf arrival_max_rise]
+                    set fall [get_property $leaf arrival_max_fall]
+                    set leaf_slack [get_property $leaf slack_max]
+                } else {
+                    set rise [get_property $leaf arrival_min_rise]
+                    set fall [get_property $leaf arrival_min_fall]
+                    set leaf_slack [get_property $leaf slack_min]
+                }
+                if {$leaf_slack eq "INF" || $rise eq "INF" || $rise eq ""} continue
+                if {$arrival eq "" || $rise > $arrival} { set arrival $rise }
+                if {$arrival_fall eq "" || $fall > $arrival_fall} { set arrival_fall $fall }
+                if {$pin_slack eq "INF" || $leaf_slack < $pin_slack} { set pin_slack $leaf_slack }
             }
             if {$pin_slack eq "INF" || $arrival eq "INF" || $arrival eq ""} continue
             set slack [expr {min($slack, $pin_slack)}]
@@ -198,6 +218,7 @@ foreach {copy level} $copies {
         }
         if {$slack == 1e9} {
             say [format "%-10s %-4s %-12s %6d %10s %10s %10s" $copy [string range $direction 0 2] $pattern [llength $pins] $limit - untimed]
+            fail "$copy $pattern: no timed path through its [llength $pins] pins"
             continue
         }
         if {$side eq "max"} {
