@@ -41,7 +41,7 @@ frozen at commit fa4693e (specification, section 19).
 | Bank: sign-off | SIGNOFF OPEN: hold at FF -1.5 ps on two scan-in paths, slew, port buffers, clock-pin slew at TT, 72 M4 DRC markers at a register file (signoff/pending); figures recorded in runs/signoff.csv |
 | Ingress: routing, GDS, sign-off | SIGNOFF OPEN: 99.8 um wide, 0 router violations; setup -64.6 ps on 511 endpoints, slew, port buffers, two clock pins at TT, 38 M4 markers at a trace RAM (signoff/pending); hold, LVS and routing pass; figures recorded |
 | Top: clock tree, routing, GDS, hand-off views | closed to GDS: 0 router violations, flow setup -23.6 ps at SS and hold -4.5 ps at FF after fill |
-| Top: sign-off | SIGNOFF FAIL: setup -23.6 ps on scan hops, hold -8.3 ps at the west inputs, IR drop 4.8% and 7.6%, 861 port buffers, slew, 300 M4 DRC markers, LEF obstruction layers, partitions not signed off, record (signoff/pending) |
+| Top: sign-off | SIGNOFF FAIL in its run, made before its misses were listed: setup -23.6 ps on scan hops, hold -8.3 ps at the west inputs, IR drop 4.8% and 7.6%, 861 port buffers, slew, 300 M4 DRC markers, LEF obstruction layers, partitions not signed off, record (signoff/pending) |
 | Flat timing at SS and FF, skew across the hierarchy | run: worst setup -71.7 ps, worst hold -10.5 ps, skew 84.1 and 63.4 ps; its boundary budget table is not yet a faithful measure (signoff/pending) |
 | Static IR drop | bank 0.485% and ingress 0.626% against 0.75%; top 4.82% (VDD) and 7.58% (VSS) against 2.25%, open |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
