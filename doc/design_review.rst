@@ -5,13 +5,12 @@ CCK coherence signature checker: review
 1 Scope
 =======
 
-The architecture of the checker was reviewed before design work by engineers
-who had no part in it and who read only the requirements and the
-architecture. They worked concrete cases through it and reported faults that
-they could show. A second review of the architecture added five cases. Each
-finding below was fixed in the specification, or is a detection limit that
-the specification now states, and each is covered by the test or run named
-in the last column.
+The architecture of the checker was reviewed before design work against the
+requirements and the architecture alone: concrete cases were worked through
+it, and each fault reported is one that a case shows. A second review of the
+architecture added five cases. Each finding below was fixed in the
+specification, or is a detection limit that the specification now states, and
+each is covered by the test or run named in the last column.
 
 2 Findings
 ==========

@@ -736,10 +736,10 @@ sources. These figures are estimates until the top's drop is run.
 ===============
 
 The reference model, the testbench and the two Murphi models were written
-from this specification by engineers other than the RTL's authors. The
-model keeps sequences and versions as unbounded integers, so a fault in the
-modulo arithmetic shows as a mismatch. The bench checks every verdict, error
-record and read at the fixed latency. Its runs are below.
+from this specification, not from the RTL. The model keeps sequences and
+versions as unbounded integers, so a fault in the modulo arithmetic shows as
+a mismatch. The bench checks every verdict, error record and read at the
+fixed latency. Its runs are below.
 
 .. table:: Bench runs
 

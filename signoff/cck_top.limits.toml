@@ -60,3 +60,10 @@ min    = 8000
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 15
+
+# Outline from the starting utilizations (banks 52%, ingress 54%) with the
+# frozen netlist: a 78.6 um ingress strip, 199.6 x 44.9 um banks, channels of
+# 8.064 um and a 15.1 um east strip give 311.6 x 212.0 um, 66,050 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 66500
