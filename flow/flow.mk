@@ -56,14 +56,14 @@ $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.digest
 
 $(FLOW_BUILD)/$(1)/place.digest: $(FLOW_BUILD)/$(1)/floorplan.odb FORCE
 	@$(FLOW_DIGEST) $$@ $(FLOW_COMMON) $$< $$($(1)_SDC) \
-	    $(addprefix $(FLOW_DIR)/lib/,scan.tcl eco.tcl report.tcl) \
-	    $(addprefix $(FLOW_DIR)/$(1)/,setup.tcl place.tcl clock.tcl eco.tcl)
+	    $(addprefix $(FLOW_DIR)/lib/,scan.tcl repair.tcl report.tcl) \
+	    $(addprefix $(FLOW_DIR)/$(1)/,setup.tcl place.tcl clock.tcl resize.tcl)
 
 $(FLOW_BUILD)/$(1)/place.odb: $(FLOW_BUILD)/$(1)/place.digest
 	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \
 	    $(OPENROAD) -exit -no_init -log $$(@D)/place.log $(FLOW_DIR)/$(1)/place.tcl
 	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \
-	    $(OPENROAD) -exit -no_init -log $$(@D)/eco.log $(FLOW_DIR)/$(1)/eco.tcl
+	    $(OPENROAD) -exit -no_init -log $$(@D)/resize.log $(FLOW_DIR)/$(1)/resize.tcl
 
 endef
 

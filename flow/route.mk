@@ -20,7 +20,7 @@ $(1)-final: $(FLOW_BUILD)/$(1)/final.gds
 
 $(FLOW_BUILD)/$(1)/cts.digest: $(FLOW_BUILD)/$(1)/place.odb $$($(1)_HANDOFF_VIEWS) FORCE
 	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$(filter-out FORCE,$$^) constraints/$(1).func.sdc \
-	    $(addprefix $(FLOW_DIR)/lib/,eco.tcl report.tcl clock_tree.tcl stage_cts.tcl) \
+	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl clock_tree.tcl stage_cts.tcl) \
 	    $(FLOW_DIR)/$(1)/setup.tcl $(wildcard $(FLOW_DIR)/$(1)/clock_balance.tcl)
 
 $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.digest
@@ -29,7 +29,7 @@ $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.digest
 
 $(FLOW_BUILD)/$(1)/route.digest: $(FLOW_BUILD)/$(1)/cts.odb FORCE
 	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$< constraints/$(1).func.sdc \
-	    $(addprefix $(FLOW_DIR)/lib/,eco.tcl report.tcl route.tcl stage_route.tcl) \
+	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_route.tcl) \
 	    $(FLOW_DIR)/$(1)/setup.tcl
 
 $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.digest

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/corners.tcl
-source $flow_dir/lib/eco.tcl
+source $flow_dir/lib/repair.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/clock_tree.tcl
 

@@ -1,9 +1,9 @@
 # ============================================================================
-# eco.tcl : cck_bank resizing and timing repair after placement
+# resize.tcl : cck_bank resizing and timing repair after placement
 # ============================================================================
 
 source $::env(FLOW_DIR)/lib/setup.tcl
-source $flow_dir/lib/eco.tcl
+source $flow_dir/lib/repair.tcl
 source $flow_dir/lib/report.tcl
 
 load_stage stitched

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : setup repair with the SLVT share held to a quarter
+# repair.tcl : setup repair with the SLVT share held to a quarter
 # ============================================================================
 
 # RVT and LVT first; SLVT only where that leaves paths failing
