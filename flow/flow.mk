@@ -48,7 +48,7 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.digest
 $(FLOW_BUILD)/$(1)/floorplan.digest: $(FLOW_BUILD)/$(1)/synth.v $$($(1)_PARTITION_VIEWS) FORCE
 	@$(FLOW_DIGEST) $$@ $(FLOW_COMMON) $$(filter-out FORCE,$$^) $$($(1)_SDC) \
 	    $(addprefix $(FLOW_DIR)/lib/,pins.tcl pdn.tcl scan.tcl) \
-	    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/floorplan.tcl
+	    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(wildcard $(FLOW_DIR)/$(1)/grid.tcl)
 
 $(FLOW_BUILD)/$(1)/floorplan.odb: $(FLOW_BUILD)/$(1)/floorplan.digest
 	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \

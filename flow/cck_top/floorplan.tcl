@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $flow_dir/lib/pins.tcl
 source $flow_dir/lib/pdn.tcl
+source $flow_dir/$level/grid.tcl
 source $flow_dir/lib/scan.tcl
 
 read_verilog $out_dir/synth.v
