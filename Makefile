@@ -21,7 +21,7 @@ include scripts/signoff.mk
 # ----------------------------------------------------------------------------
 # Packages that the bench, the models and the pictures need
 # ----------------------------------------------------------------------------
-DEBIAN_PACKAGES := rumur
+DEBIAN_PACKAGES := rumur tcl
 
 deps:
 	@missing=""; \

@@ -7,10 +7,19 @@
 # the partitions' M6 pins, M8/M9 mesh with block pins on M9
 # ----------------------------------------------------------------------------
 # Vias from M6 to M7 and from M8 to M9 get a wider cut pitch, because the
-# default arrays break the cut spacing rules.
+# default arrays break the cut spacing rules. Strap offsets count from the
+# lower left of the core, or of the partition, to the first strap's centre.
 proc top_grid {} {
     connect_supplies
     set_voltage_domain -name CORE -power VDD -ground VSS
+
+    # M9 pairs straddle the bank centre line, VDD to the west, as
+    # scripts/power_sources.py expects for its bump pads
+    set block     [ord::get_db_block]
+    set units     [$block getDbUnitsPerMicron]
+    set core_x    [expr {[[$block getCoreArea] xMin] / double($units)}]
+    set bank_line [expr {$::bank_x + $::bank_width / 2.0}]
+    set m9_offset [expr {fmod($bank_line + 1.25 - $core_x, 5.0)}]
 
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,10 +27,8 @@ proc top_grid {} {
     add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0
-    # M8 and M9 pairs every 20 um, so that each rail's bumps, 40 um apart
-    # (specification, section 17), sit on a strap of their rail
-    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.5   -spacing 1.0   -pitch 5.0  -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width 1.5   -spacing 1.0   -pitch 5.0  -offset $m9_offset
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -29,9 +36,26 @@ proc top_grid {} {
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -default \
-        -halo {0.5 0.5 0.5 0.5}
-    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+    # ------------------------------------------------------------------------
+    # Partitions: M7 over each, with a dense column on its centre line
+    # ------------------------------------------------------------------------
+    # Sign-off feeds a partition's whole current into each of its M6 pins at
+    # the pins' centre line. Seven pairs at 1.232 um pitch put a via of each
+    # rail 0.308 um from that line. The core grid's M7 stops at a partition
+    # that has M7 straps of its own, so the 10.8 um pairs are repeated here,
+    # their centres 5.4 um off the line.
+    foreach cell {cck_bank cck_ingress} {
+        set master [[ord::get_db] findMaster $cell]
+        set line   [expr {[$master getWidth] / 2.0 / $units}]
+        define_pdn_grid -name column_$cell -voltage_domains CORE -macro -cells $cell \
+            -halo {0.5 0.5 0.5 0.5}
+        add_pdn_stripe -grid column_$cell -layer M7 -width 0.544 -spacing 0.072 -pitch 1.232 \
+            -offset [expr {$line - 0.308 - 3 * 1.232}] -number_of_straps 7 -starts_with POWER
+        add_pdn_stripe -grid column_$cell -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 \
+            -offset [expr {fmod($line + 5.4 - 0.416, 10.8)}] -starts_with POWER
+        add_pdn_connect -grid column_$cell -layers {M6 M7} -cut_pitch {0.078 0.078}
+        add_pdn_connect -grid column_$cell -layers {M7 M8}
+    }
 
     pdngen
 }

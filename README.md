@@ -107,5 +107,5 @@ Tools used from the machine: `signoff` (the project's sign-off; only SIGNOFF
 PASS is signed off, and what it has not passed is listed in
 `signoff/pending`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `make deps` installs the Debian package `rumur` for the models.
+`$FLOW_HOME`. `make deps` installs the Debian packages `rumur`, for the models, and `tcl`, whose `tclsh` reads the outline for `scripts/power_sources.py`.
 Build output goes to `build/`, which is never committed.
