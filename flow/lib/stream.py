@@ -35,6 +35,48 @@ for name in gds.split():  # noqa: F821
     layout.read(name)
 
 # ----------------------------------------------------------------------------
+# Memory abstracts drawn to the M4 rules
+# ----------------------------------------------------------------------------
+# The memories' LEFs draw each signal pin 24 nm long, at the cell edge, and
+# start the supply rails 24 nm inside it on the same tracks. Both break the
+# deck (M4.W.5, 44 nm width, and M4.S.2, 40 nm end to end), and the router
+# does not flag them because both shapes belong to the macro. Each pin is
+# therefore drawn 44 nm long into the cell, and each rail end on its track or
+# the tracks beside it is cut back to 40 nm from the pin. Pins stay where the
+# LEF puts them, and the router's wires end at their centres.
+m4_pin_layer  = layout.find_layer(40, 251)
+m4_min_length = round(0.044 / layout.dbu)
+m4_end_space  = round(0.040 / layout.dbu)
+m4_pitch      = round(0.048 / layout.dbu)
+
+for cell in layout.each_cell():
+    if cell.name not in abstract_names or m4_pin_layer is None:
+        continue
+    width = cell.bbox().width()
+    shapes = [shape for shape in cell.shapes(m4_pin_layer).each() if shape.is_box()]
+    pins = [shape for shape in shapes
+            if shape.box.width() < m4_min_length and (shape.box.left == 0 or shape.box.right == width)]
+    rails = [shape for shape in shapes if shape.box.width() >= m4_min_length]
+    for pin in pins:
+        box = pin.box
+        if box.left == 0:
+            box.right = m4_min_length
+        else:
+            box.left = width - m4_min_length
+        pin.box = box
+    for rail in rails:
+        box = rail.box
+        for pin in pins:
+            if box.bottom >= pin.box.top + m4_pitch or box.top <= pin.box.bottom - m4_pitch:
+                continue
+            if pin.box.left == 0:
+                box.left = max(box.left, pin.box.right + m4_end_space)
+            else:
+                box.right = min(box.right, pin.box.left - m4_end_space)
+        rail.box = box
+    print(f"abstract: {cell.name} drawn with {len(pins)} pins and {len(rails)} rails on M4")
+
+# ----------------------------------------------------------------------------
 # Top cell and its tree alone
 # ----------------------------------------------------------------------------
 result = pya.Layout()

@@ -25,8 +25,37 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
 }
 
+# The abstract obstructs every layer that holds a shape, the cells' Vt
+# implants too, so its layers follow the Vt mix of the stage: the placed bank
+# has no SLVT cell and the routed one has some, and the top's database then
+# differs from the hand-off LEF. The top neither routes nor places on an
+# implant, so only the obstructions on routing and cut layers are kept.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    set lef_file $view_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file.raw
+    set tech   [ord::get_db_tech]
+    set input  [open $lef_file.raw]
+    set output [open $lef_file.part w]
+    set in_obstruction 0
+    set keep 1
+    foreach line [split [string trimright [read $input] \n] \n] {
+        set words [regexp -inline -all {\S+} $line]
+        if {[lindex $words 0] eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [lindex $words 0] eq "END"} {
+            set in_obstruction 0
+            set keep 1
+        } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+            set layer [$tech findLayer [lindex $words 1]]
+            set keep [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}}]
+        }
+        if {$keep} { puts $output $line }
+    }
+    close $input
+    close $output
+    file delete $lef_file.raw
+    file rename -force $lef_file.part $lef_file
 }
+
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib.part
 file rename -force $view_dir/${design}_$corner.lib.part $view_dir/${design}_$corner.lib
