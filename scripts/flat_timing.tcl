@@ -9,15 +9,17 @@
 # stand and one per partition copy (read_spef -path), and the top's
 # functional SDC with the clock propagated through every tree. Reports:
 #   - worst setup (SS) or hold (FF) slack of the whole design in mode func;
-#   - each partition boundary, per copy and port group: the worst slack of
-#     the paths through it and the share of the period outside the partition
-#     against the budget in that partition's SDC;
+#   - each partition boundary, per copy and port group: the share of the
+#     period used outside the partition at its pins, against the budget in
+#     that partition's SDC (maximum at SS, minimum at FF), and the worst
+#     slack of the paths through them;
 #   - clock skew across the hierarchy against 100 ps.
 # Writes REPORT and exits 1 when a budget or the skew is missed or slack is
 # negative, and 2 when an input is missing or a report can't be read.
 
 set failures 0
 set lines {}
+if {[info exists ::env(THREADS)]} { sta::set_thread_count $::env(THREADS) }
 proc say {text} {
     lappend ::lines $text
     puts $text
@@ -87,11 +89,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# A test case may add constraints (FLAT_EXTRA_SDC), to be seen failing
+# A test case may add constraints (FLAT_EXTRA_SDC) or annotated delays
+# (FLAT_EXTRA_SDF), to be seen failing
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
     if {![file readable $::env(FLAT_EXTRA_SDC)]} { give_up "missing $::env(FLAT_EXTRA_SDC)" }
     say "extra constraints from $::env(FLAT_EXTRA_SDC)"
     source $::env(FLAT_EXTRA_SDC)
+}
+if {[info exists ::env(FLAT_EXTRA_SDF)]} {
+    if {![file readable $::env(FLAT_EXTRA_SDF)]} { give_up "missing $::env(FLAT_EXTRA_SDF)" }
+    say "annotated delays from $::env(FLAT_EXTRA_SDF)"
+    read_sdf $::env(FLAT_EXTRA_SDF)
 }
 
 set side [expr {$corner eq "SS" ? "max" : "min"}]
@@ -144,94 +152,187 @@ dict for {copy times} $arrivals {
 # ----------------------------------------------------------------------------
 # Boundary paths against the partitions' budgets
 # ----------------------------------------------------------------------------
-# Budgets from a partition's SDC: {direction pattern max_ps}
+# Port budgets and clock uncertainty from a partition's SDC
 proc sdc_budgets {level} {
     set file $::flow_dir/../constraints/$level.func.sdc
     set channel [open $file]
+    set text [read $channel]
+    close $channel
     set budgets {}
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^set_(input|output)_delay\s.*-max\s+([0-9.]+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} \
-                $line -> direction value pattern]} {
-            lappend budgets [list $direction [string trim $pattern] $value]
+    foreach line [split $text \n] {
+        if {[regexp {^set_(input|output)_delay\s.*-(max|min)\s+([0-9.]+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} \
+                $line -> direction bound value pattern]} {
+            dict set budgets [list $direction [string trim $pattern]] $bound $value
         }
     }
-    close $channel
-    if {![llength $budgets]} { give_up "no port budgets read from $file" }
+    if {![dict size $budgets]} { give_up "no port budgets read from $file" }
+    foreach check {setup hold} {
+        if {![regexp "set_clock_uncertainty\\s+-$check\\s+(\[0-9.\]+)" $text -> value]} {
+            give_up "no $check uncertainty read from $file"
+        }
+        dict set budgets uncertainty $check $value
+    }
     return $budgets
 }
 
+# Leaf pins joined to a pin by the wire edges of its net
+proc wire_neighbours {pin way} {
+    set pins {}
+    set vertex [lindex [$pin vertices] end]
+    set edges [expr {$way eq "loads" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ne "wire"} continue
+        lappend pins [expr {$way eq "loads" ? [$edge to_pin] : [$edge from_pin]}]
+    }
+    $edges finish
+    return $pins
+}
+
+# Share of the period used outside the partition at one of its pins, for
+# the worst transition: {share transition slack point net}. The timer keeps
+# no vertex on a hierarchical pin and can't split the net that crosses it,
+# so that net is counted outside the partition in both directions: an input
+# is read at its loads inside the partition, an output at its driver (the
+# time that path reports give the pin). Net is that net's delay on the worst
+# path, which bounds the error: the share is high by at most that much at
+# SS and low by at most that much at FF.
+proc pin_share {pin copy direction mean uncertainty} {
+    set inside {}
+    set driver ""
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+        switch [get_property $leaf direction] {
+            input  { lappend inside $leaf }
+            output { set driver $leaf }
+        }
+    }
+    if {$direction eq "input"} {
+        if {![llength $inside]} { return {} }
+        set driver [lindex [wire_neighbours [lindex $inside 0] driver] 0]
+        set loads $inside
+    } else {
+        set loads {}
+        if {$driver ne ""} {
+            foreach leaf [wire_neighbours $driver loads] {
+                if {![string match $copy/* [get_full_name $leaf]]} { lappend loads $leaf }
+            }
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} { return {} }
+    set worst {}
+    set least INF
+    foreach transition {rise fall} {
+        set start [get_property $driver arrival_${::side}_$transition]
+        if {![string is double -strict $start]} continue
+        set slack INF
+        set point ""
+        foreach leaf $loads {
+            set value [get_property $leaf slack_${::side}_$transition]
+            if {![string is double -strict $value]} continue
+            set arrival [get_property $leaf arrival_${::side}_$transition]
+            if {$direction eq "input"} {
+                # Latest load at SS, earliest at FF
+                if {$point eq "" || [worse [expr {$arrival - $mean}] $time]} {
+                    set point $leaf
+                    set time [expr {$arrival - $mean}]
+                    set net [expr {$arrival - $start}]
+                }
+            } elseif {$point eq "" || $value < $slack} {
+                set point $leaf
+                set net [expr {$arrival - $start}]
+            }
+            if {$slack eq "INF" || $value < $slack} { set slack $value }
+        }
+        if {$point eq ""} continue
+        if {$slack < $least || $least eq "INF"} { set least $slack }
+        if {$direction eq "input"} {
+            set arrival [get_property $point arrival_${::side}_$transition]
+            set share [boundary_share input $arrival 0 $mean $uncertainty]
+        } else {
+            set share [boundary_share output $start $slack $mean $uncertainty]
+            set point $driver
+        }
+        if {![llength $worst] || [worse $share [lindex $worst 0]]} {
+            set worst [list $share $transition $point $net]
+        }
+    }
+    if {![llength $worst]} { return {} }
+    return [linsert $worst 2 $least]
+}
+
+# Share from the time at the point of crossing and the slack of the path
+proc boundary_share {direction arrival slack mean uncertainty} {
+    if {$direction eq "input"} { return [expr {$arrival - $mean}] }
+    if {$::side eq "max"} { return [expr {$mean + $::period - $uncertainty - ($arrival + $slack)}] }
+    return [expr {$mean + $uncertainty - ($arrival - $slack)}]
+}
+
+# A larger share is worse against a maximum budget, a smaller against a minimum
+proc worse {share than} {
+    return [expr {$::side eq "max" ? $share > $than : $share < $than}]
+}
+
+# The same share read from the worst path through the point of crossing
+proc path_share {pin transition point direction mean uncertainty} {
+    set through [expr {$direction eq "input" ? $point : $pin}]
+    sta::redirect_string_begin
+    report_checks -${transition}_through $through -path_delay $::side -format json
+    set json [sta::redirect_string_end]
+    set start [string first "\"source_path\"" $json]
+    set at [string first "\"pin\": \"[get_full_name $point]\"" $json $start]
+    if {$start < 0 || $at < 0
+            || ![regexp -start $at {"arrival": ([-+0-9.eE]+)} $json -> arrival]
+            || ![regexp {"slack": ([-+0-9.eE]+)} $json -> slack]} {
+        give_up "no path through [get_full_name $pin] at [get_full_name $point]"
+    }
+    set arrival [sta::time_sta_ui $arrival]
+    set slack [sta::time_sta_ui $slack]
+    return [list [boundary_share $direction $arrival $slack $mean $uncertainty] $slack]
+}
+
 say ""
-say "Boundary paths: the share outside the partition, from the copy's mean clock"
-say "arrival, against the partition's budget; slack of the worst path through the group"
-say [format "%-10s %-4s %-12s %6s %10s %10s %10s" copy dir ports pins budget_ps used_ps slack_ps]
+say "Boundary paths at the partition pins, from the copy's mean clock arrival: the"
+say "share of the period used outside the partition against its $check budget"
+say [format "%-10s %-4s %-10s %5s %8s %8s %8s %8s %8s  %s" copy dir ports pins budget_ps used_ps net_ps margin_ps slack_ps "worst pin"]
 foreach {copy level} $copies {
     set mean [dict get $means $copy]
-    foreach budget [sdc_budgets $level] {
-        lassign $budget direction pattern limit
+    set budgets [sdc_budgets $level]
+    set uncertainty [dict get $budgets uncertainty $check]
+    dict for {group bounds} [dict remove $budgets uncertainty] {
+        lassign $group direction pattern
+        if {![dict exists $bounds $side]} { give_up "no -$side budget for $pattern in $level.func.sdc" }
+        set limit [dict get $bounds $side]
         set pins [get_pins -quiet $copy/$pattern]
         if {![llength $pins]} { give_up "no pins $copy/$pattern" }
-        set used -1e9
-        set slack 1e9
+        set dir [string range $direction 0 2]
+        set worst {}
+        set slack INF
         foreach pin $pins {
-            # The timer keeps no arrival on a hierarchical pin, so each is
-            # read at the leaf pins just inside the partition: the loads of
-            # an input, the driver of an output
-            set leaves {}
-            foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
-                if {[get_property $leaf is_hierarchical]} continue
-                set leaf_direction [get_property $leaf direction]
-                if {($direction eq "input" && $leaf_direction eq "input") || ($direction eq "output" && $leaf_direction eq "output")} {
-                    lappend leaves $leaf
-                }
+            set found [pin_share $pin $copy $direction $mean $uncertainty]
+            if {![llength $found]} continue
+            lassign $found share transition pin_slack point net
+            if {$slack eq "INF" || $pin_slack < $slack} { set slack $pin_slack }
+            if {![llength $worst] || [worse $share [lindex $worst 0]]} {
+                set worst [list $share $transition $pin $point $net]
             }
-            set arrival ""
-            set arrival_fall ""
-            set pin_slack INF
-            foreach leaf $leaves {
-                if {$side eq "max"} {
-                    set rise [get_property $leaf arrival_max_rise]
-                    set fall [get_property $leaf arrival_max_fall]
-                    set leaf_slack [get_property $leaf slack_max]
-                } else {
-                    set rise [get_property $leaf arrival_min_rise]
-                    set fall [get_property $leaf arrival_min_fall]
-                    set leaf_slack [get_property $leaf slack_min]
-                }
-                if {$leaf_slack eq "INF" || $rise eq "INF" || $rise eq ""} continue
-                if {$arrival eq "" || $rise > $arrival} { set arrival $rise }
-                if {$arrival_fall eq "" || $fall > $arrival_fall} { set arrival_fall $fall }
-                if {$pin_slack eq "INF" || $leaf_slack < $pin_slack} { set pin_slack $leaf_slack }
-            }
-            if {$pin_slack eq "INF" || $arrival eq "INF" || $arrival eq ""} continue
-            set slack [expr {min($slack, $pin_slack)}]
-            if {$side ne "max"} continue
-            set arrival [expr {max($arrival, $arrival_fall)}]
-            if {$direction eq "input"} {
-                # Arrival at the pin after the copy's mean clock edge
-                set share [expr {$arrival - $mean}]
-            } else {
-                # Time from the pin to the capture, counted back from the
-                # copy's next mean clock edge
-                set share [expr {$mean + $period - ($arrival + $pin_slack)}]
-            }
-            set used [expr {max($used, $share)}]
         }
-        if {$slack == 1e9} {
-            say [format "%-10s %-4s %-12s %6d %10s %10s %10s" $copy [string range $direction 0 2] $pattern [llength $pins] $limit - untimed]
-            fail "$copy $pattern: no timed path through its [llength $pins] pins"
+        if {![llength $worst]} {
+            say [format "%-10s %-4s %-10s %5d %8s %8s %8s %8s %8s" $copy $dir $pattern [llength $pins] $limit - - - untimed]
+            fail "$copy $pattern untimed: no timed path through its [llength $pins] pins"
             continue
         }
-        if {$side eq "max"} {
-            set verdict [expr {$used <= $limit && $slack >= 0 ? "" : "  MISS"}]
-            say [format "%-10s %-4s %-12s %6d %10s %10.1f %10.1f%s" $copy [string range $direction 0 2] \
-                $pattern [llength $pins] $limit $used $slack $verdict]
-            if {$verdict ne ""} { fail "$copy $pattern: $used ps used of $limit, slack $slack ps" }
-        } else {
-            set verdict [expr {$slack >= 0 ? "" : "  MISS"}]
-            say [format "%-10s %-4s %-12s %6d %10s %10s %10.1f%s" $copy [string range $direction 0 2] \
-                $pattern [llength $pins] 0 - $slack $verdict]
-            if {$verdict ne ""} { fail "$copy $pattern: hold slack $slack ps" }
+        lassign $worst share transition pin point net
+        lassign [path_share $pin $transition $point $direction $mean $uncertainty] used path_slack
+        if {abs($used - $share) > 0.5} {
+            say [format "note  %s: %.1f ps on its worst path, %.1f ps from the pin's timing" [get_full_name $pin] $used $share]
         }
+        set margin [expr {$side eq "max" ? $limit - $used : $used - $limit}]
+        set name [string range [get_full_name $pin] [string length $copy/] end]
+        set verdict [expr {$margin >= 0 && $slack >= 0 ? "" : "  MISS"}]
+        say [format "%-10s %-4s %-10s %5d %8s %8.1f %8.1f %8.1f %8.1f  %s%s" $copy $dir $pattern [llength $pins] \
+            $limit $used $net $margin $slack $name $verdict]
+        if {$margin < 0} { fail [format "%s %s budget: %.1f ps used of %s at %s" $copy $pattern $used $limit $name] }
+        if {$slack < 0} { fail [format "%s %s slack: %.1f ps" $copy $pattern $slack] }
     }
 }
 

@@ -51,23 +51,39 @@ flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; for corner in SS FF; do \
 	    CORNER=$$corner SIGNOFF_DIR=$(SIGNOFF_DIR) NETLIST_DIR=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/$$corner.rpt \
-	        timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	        THREADS=$(THREADS) timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	        > $(FLAT_DIR)/$$corner.log 2>&1; \
 	    status=$$?; tail -n 3 $(FLAT_DIR)/$$corner.log; \
 	    [ $$status -eq 0 ] || { echo "flat-timing $$corner: FAIL (exit $$status, $(FLAT_DIR)/$$corner.log)"; failed=1; }; \
 	done; [ $$failed -eq 0 ]
 
-# A slow ingress (every cell 1.5 times slower at SS) must miss its budgets
+# The ingress reset net slowed by 150 ps must add exactly one miss to the
+# clean run at SS, the budget of u_ingress rst_n. The clean run's log is the
+# reference, so it must be newer than the script, the case and the inputs.
+FLAT_CASE      := tests/cases/flat_timing_slow_reset.sdf
+FLAT_CASE_MISS := u_ingress rst_n budget:
+FLAT_MISSES    := awk '/^FAIL/ {print $$2, $$3, $$4}'
+
 flat-timing-selftest: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
-	@if CORNER=SS SIGNOFF_DIR=$(SIGNOFF_DIR) NETLIST_DIR=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/selftest.rpt \
-	    FLAT_EXTRA_SDC=tests/cases/flat_timing_slow_ingress.sdc \
-	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/selftest.log 2>&1; then \
-	    echo "flat-timing-selftest: FAIL: the slow ingress passed"; exit 1; \
-	elif grep -q 'FAIL  u_ingress' $(FLAT_DIR)/selftest.log; then \
-	    echo "flat-timing-selftest: pass (the slow ingress misses its budgets)"; \
+	@clean=$(FLAT_DIR)/SS.log; \
+	if [ ! -s $$clean ] || ! grep -q '^FLAT-TIMING' $$clean || \
+	    [ -n "$$(find scripts/flat_timing.tcl $(FLAT_CASE) constraints $(FLAT_INPUTS) $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.v) \
+	        -newer $$clean -print -quit)" ]; then \
+	    echo "flat-timing-selftest: FAIL: no clean run at SS newer than its inputs (make flat-timing)"; exit 1; \
+	fi; \
+	CORNER=SS SIGNOFF_DIR=$(SIGNOFF_DIR) NETLIST_DIR=$(FLOW_BUILD) FLOW_DIR=$(FLOW_DIR) REPORT=$(FLAT_DIR)/selftest.rpt \
+	    THREADS=$(THREADS) FLAT_EXTRA_SDF=$(FLAT_CASE) \
+	    timeout 1800 sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/selftest.log 2>&1; \
+	status=$$?; \
+	added=$$(comm -13 <($(FLAT_MISSES) $$clean | sort) <($(FLAT_MISSES) $(FLAT_DIR)/selftest.log | sort)); \
+	lost=$$(comm -23 <($(FLAT_MISSES) $$clean | sort) <($(FLAT_MISSES) $(FLAT_DIR)/selftest.log | sort)); \
+	if [ $$status -eq 1 ] && [ "$$added" = "$(FLAT_CASE_MISS)" ] && [ -z "$$lost" ]; then \
+	    grep 'FAIL  $(FLAT_CASE_MISS)' $(FLAT_DIR)/selftest.log; \
+	    echo "flat-timing-selftest: pass (the slowed reset net misses its budget, and nothing else changed)"; \
 	else \
-	    tail -n 5 $(FLAT_DIR)/selftest.log; echo "flat-timing-selftest: FAIL: failed for another reason"; exit 1; \
+	    tail -n 5 $(FLAT_DIR)/selftest.log; \
+	    echo "flat-timing-selftest: FAIL: exit $$status, misses added [$$added], lost [$$lost]"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
