@@ -13,7 +13,9 @@
 #     period used outside the partition at its pins, against the budget in
 #     that partition's SDC (maximum at SS, minimum at FF), and the worst
 #     slack of the paths through them;
-#   - clock skew across the hierarchy against 100 ps.
+#   - clock skew across the hierarchy against 100 ps;
+#   - each scan hop from a partition's chain-end latch, its delay split into
+#     cells and wires.
 # Writes REPORT and exits 1 when a budget or the skew is missed or slack is
 # negative, and 2 when an input is missing or a report can't be read.
 
@@ -357,6 +359,52 @@ say ""
 say [format "skew    register clock arrivals spread %.1f ps over %d registers, limit %.0f (report_clock_skew -%s: %.1f)" \
     $spread [llength $all] $skew_limit $check $sta_skew]
 if {$spread > $skew_limit} { fail [format "skew %.1f ps over %.0f" $spread $skew_limit] }
+
+# ----------------------------------------------------------------------------
+# Scan hops between the levels
+# ----------------------------------------------------------------------------
+# Each chain of a partition ends in a lockup latch, whose hop to the next
+# level has half a cycle in mode func. The hop's delay is split into cells
+# (output pins) and wires (input pins) along its worst path.
+proc hop_split {latch} {
+    sta::redirect_string_begin
+    report_checks -path_delay $::side -from [get_cells $latch] -fields {input_pin} -digits 1
+    set text [sta::redirect_string_end]
+    set cells 0.0
+    set wires 0.0
+    set endpoint ""
+    set slack ""
+    set seen 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)} $line -> delay time name cell]} {
+            set pin [get_pins -quiet $name]
+            if {$pin eq "" || [get_property $pin is_hierarchical]} continue
+            if {!$seen} { set seen 1; continue }
+            if {[get_property $pin direction] eq "output"} {
+                set cells [expr {$cells + $delay}]
+            } else {
+                set wires [expr {$wires + $delay}]
+                set endpoint $name
+            }
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> value]} {
+            set slack $value
+        }
+    }
+    if {$slack eq "" || !$seen} { give_up "no path from $latch:\n$text" }
+    list $cells $wires $slack $endpoint
+}
+
+say ""
+say "Scan hops from each partition's chain-end latches: delay in cells and in wires"
+say [format "%-10s %5s %8s %8s %8s  %s" copy chain cells_ps wires_ps slack_ps endpoint]
+foreach {copy level} $copies {
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set latch $copy/scan_lockup_$chain
+        if {[get_cells -quiet $latch] eq ""} { give_up "no chain-end latch $latch" }
+        lassign [hop_split $latch] cells wires slack endpoint
+        say [format "%-10s %5d %8.1f %8.1f %8.1f  %s" $copy $chain $cells $wires $slack $endpoint]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Worst paths
