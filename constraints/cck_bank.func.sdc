@@ -26,7 +26,8 @@
 #   rst_n      max 194 + 432        = 626
 #   scan_in    max 500 + 70 + 150   = 720   (half period, latch, wire)
 #   scan_out   max 150 + 48         = 198
-#   every min 0
+#   scan_in    min 500 - 50         = 450   (half period, less skew)
+#   every other min 0
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -91,6 +92,10 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 # Scan chain ends (south in, north out)
 # ----------------------------------------------------------------------------
 set_input_delay  {*}$outside -max 720 [get_ports {scan_in*}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in*}]
+# The previous level's chain-end latch opens on the falling edge, so scan
+# data can change no earlier than half period less 50 ps for the skew between the
+# two levels' trees. A minimum of 0 made hold repair put five buffers (140 ps
+# at SS) on the half-cycle hop into the first flop.
+set_input_delay  {*}$outside -min 450 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 198 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]

@@ -70,6 +70,10 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 # Scan chain ends (south in, north out)
 # ----------------------------------------------------------------------------
 set_input_delay  {*}$outside -max 5220 [get_ports {scan_in*}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in*}]
+# The previous level's chain-end latch opens on the falling edge, so scan
+# data can change no earlier than half the shift period less 50 ps for the skew between the
+# two levels' trees. A minimum of 0 made hold repair put five buffers (140 ps
+# at SS) on the half-cycle hop into the first flop.
+set_input_delay  {*}$outside -min 4950 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 198 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]

@@ -584,14 +584,15 @@ The modes are below. Scan I/O is timed at 40% of the shift period.
 14.4 Timing targets
 -------------------
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS, TT and FF, with 5% OCV
 on cells and nets, 10% on the macros (which have a typical view only), 30 ps
 setup and 8 ps hold uncertainty. The top's west inputs have 350 ps of input
 delay, because the home slices abut, and its east outputs 500 ps of output
 delay, because the trace buffer sits across the quadrant. Every top port is
 driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF. RVT is the first
-threshold flavour (flops and clock tree), then LVT. SLVT is held to at most
-25% of the cells.
+threshold flavour (flops), then LVT. The clock tree is built of LVT buffers,
+which cut the bank's insertion at SS after placement from 438 to 359 ps.
+SLVT is held to at most 25% of the cells.
 
 15 Partition port budgets
 =========================
@@ -603,7 +604,11 @@ partition's registers. The clock-to-output of an SDFHx1 (RVT, 2.5 fF) is
 90 ps and its setup 48 ps, and a lockup latch (DLLx1) adds 70 ps after the
 falling edge. Wire delays were read on the placed top, except the scan links
 between partitions, which are taken as buffered (150 ps). Every minimum
-budget is 0 ps, so hold is met at the port flops themselves.
+budget is 0 ps, so hold is met at the port flops themselves, except a bank's
+scan_in. Its data comes from the previous level's chain-end latch, which
+changes no earlier than the falling edge, so its minimum is half a period
+less 50 ps for the skew between the two levels' trees (450 ps in mode func,
+4,950 ps in mode shift).
 
 .. table:: Input and output budgets (ps)
 
@@ -620,7 +625,7 @@ budget is 0 ps, so hold is met at the port flops themselves.
    bank        in_*            91            ingress flop 90, wire 1
    bank        vd_* (out)      49            wire 1, setup 48
    bank        rst_n           626           top reset flop 194, reset tree 432
-   bank        scan_in         720 / 5220    half period, lockup latch 70, wire 150
+   bank        scan_in         720 / 5220    half period, latch 70, wire 150, min 450
    bank        scan_out (out)  198           bank 0 to the strip, buffered, 150; setup 48
    ==========  ==============  ============  ============================================
 
@@ -665,8 +670,8 @@ with the top's.
    ===========  ================  ===============  =========================================
    Block        Size (um)         Utilization      Place
    ===========  ================  ===============  =========================================
-   top die      332.8 x 212.0     not set          1.57 to 1
-   ingress      99.8 x 203.9      43% at start     full-height west strip, 2.2 um in
+   top die      334.5 x 212.0     not set          1.58 to 1
+   ingress      99.8 x 203.9      43% at start     full-height west strip, 3.9 um in
    bank         199.6 x 44.9      52% at start     four stacked, bank 0 north, 8.064 um apart
    top logic    15.1 x 212.0      not set          east strip, 8.064 um east of the banks
    ===========  ================  ===============  =========================================
@@ -675,8 +680,18 @@ The ingress was first drawn 78.6 um wide, at the planned 54%. Its slices'
 events meet in the seen table at the middle of the strip, so its wires run
 north and south, and its global route overflowed 35,713 edges on M3 and M5
 in the table's band (run route-26069d5). At 99.8 um wide the same netlist
-routes globally with no overflow, so the top die is 1.57 times as wide as
-tall rather than 1.47.
+routes globally with no overflow, so the top die is 1.58 times as wide as
+tall rather than 1.47, and 70,906 um2 against the 66,500 um2 that the
+starting utilizations give. Two more layouts of the 78.6 um strip were
+judged at global route (runs/third-pass.rst, section 1). With the seen table
+and its logic held in a region at the middle of the strip, the overflow
+grew from 33,507 to 98,965 edges. With M7 open to the ingress's signals the
+strip routed with no overflow, which shows that its north-south demand
+exceeds M3 and M5, but partitions must stay on M1 to M6. The wider strip is
+therefore kept.
+
+The top's west margin is 3.9 um, so that the buffers of its 848 event inputs
+stand at their pins outside the ingress's halo.
 
 The ingress is cut into four slice bands, each level with its bank. Its trace
 RAMs stand in a column at its west edge, one in each band, mirrored so that
@@ -717,20 +732,141 @@ about 97 mW. With about 60 mW of logic and clock, the checker draws about
 160 mW on 0.071 mm2, 2.3 W/mm2. These are estimates from a typical-only
 macro view and have not yet been measured on the layout.
 
+17.1 Drop shares and loads
+--------------------------
+
 Static IR drop is shared as 0.75% of the supply inside each partition and
 2.25% in the top, because the drops of the levels add. At 0.7 V the top's
-share is 15.75 mV for a current of about 230 mA. An M8 and M9 mesh with one
-source point on each bump was seen to drop 1.3% at 1.6 W/mm2 with each rail's
-bumps 50 um apart, when the points lie on the straps under a 16 um pad. The
-drop grows with the current density and with the square of the pitch, so at
-2.3 W/mm2 a 50 um pitch gives about 1.8% and a 40 um pitch about 1.2%. Each
-rail's bumps are therefore placed 40 um apart, with source points under a
-16 um pad, on M9 straps of 1.6 um, M8 straps of 1.6 um and M7 straps of
-0.544 um. M8 and M9 straps stand in VDD and VSS pairs every 20 um, so that
-VDD bumps sit on every second VDD strap and VSS bumps on the VSS straps
-between them, in rows 20 um apart; each pad feeds its strap at three points
-6 um apart, which the sign-off configuration of the top lists as its supply
-sources. These figures are estimates until the top's drop is run.
+share is 15.75 mV. The sign-off analysis of the top treats each partition as
+one load. The power of the partition's own sign-off run is fed into each of
+its M6 supply pins at the centre line of the pins, and the top's wiring must
+carry it from there to the bumps. The loads of run signoff-c1394ee (148.4 mW
+at 0.7 V) are listed below.
+
+.. table:: Loads on each rail
+
+   ==================  ========  ========  ====  ============
+   Load                Power     Current   Pins  Per pin
+   ==================  ========  ========  ====  ============
+   bank, each of four  27.8 mW   39.7 mA   8     5.0 mA
+   ingress             34.0 mW   48.6 mA   38    1.3 mA
+   top logic           3.3 mW    4.6 mA    --    --
+   total               148.4 mW  212 mA    --    --
+   ==================  ========  ========  ====  ============
+
+A bank's 39.7 mA thus enters on one vertical line, at the bank's centre
+(x = 209.8 um in the outline of signoff-c1394ee), at eight points 5.4 um
+apart.
+
+17.2 First grid
+---------------
+
+The first top grid had M7 straps of 0.544 um every 10.8 um and M8 and M9
+pairs of 1.6 um every 20 um, with a bump of each rail every 40 um in a
+checkerboard and three source points on one strap under each pad. Run
+signoff-c1394ee read 4.82% (33.8 mV) on VDD and 7.58% (53.1 mV) on VSS, and
+run ir-0, in which the same grid was rebuilt on a copy of the routed top,
+read the same. Every bank pin had a via to each M7 strap of its rail (19 on
+VDD, 18 on VSS), but the nearest stood 2.34 um (VDD) and 3.18 um (VSS) from
+the centre line. The 0.288 um pin has 1.32 ohm/um, so each pin lost 7 to
+18 mV (VDD) and 9 to 22 mV (VSS) before its first via. The rest was lost in
+spreading 40 mA from one line over straps that covered 8% of M8 and M9, to
+bumps whose nearest column stood 4.2 um (VDD) and 12.6 um (VSS) from the
+line. Both distances are larger for VSS, which is why it dropped half as much
+again as VDD.
+
+17.3 Grid
+---------
+
+The top grid now puts vias of both rails close to each partition's centre
+line and spreads the current on dense M8 and M9, which carry no signals.
+Its straps are listed below.
+
+.. table:: Top grid straps above M6
+
+   ======  ========  ========  ==========  ==================================================
+   Layer   Width     Spacing   Pair pitch  Place
+   ======  ========  ========  ==========  ==================================================
+   M7      0.544 um  0.072 um  1.232 um    seven pairs on each partition's centre line, VDD
+                                           0.308 um west and VSS 0.308 um east of it
+   M7      0.544 um  0.288 um  10.8 um     elsewhere over the partitions, centred 5.4 um off
+                                           the line, and in the channels and the strip
+   M8      1.5 um    1.0 um    5.0 um      whole core
+   M9      1.5 um    1.0 um    5.0 um      whole core, a pair straddling the bank centre line
+                                           with VDD 1.25 um west of it
+   ======  ========  ========  ==========  ==================================================
+
+M8 and M9 are thus 60% covered. The 1.0 um spacing is the deck's rule for
+M8 and M9 edges of 1 um or longer. Vias from M6 to M7 use a cut pitch of
+0.078 um (28 cuts under a 0.544 um strap) and vias from M8 to M9 0.114 um
+(169 cuts). Over a bank, M7 is covered about 14%, and the top's own M7
+signals (2.5 mm in signoff-c1394ee) keep the rest.
+
+17.4 Bumps
+----------
+
+The 16 um pads stand in pairs, VDD west and VSS east of a column, 1 um
+apart. One column lies on the ingress centre line and one on the bank
+centre line, columns are spread evenly between them at most 40 um apart, and
+further columns follow every 40 um for as long as their pads fit on the die.
+Rows stand 40 um apart, centred on the die, so each rail's bumps are at most
+40 um apart in both directions. Each pad feeds every M9 strap of its rail
+that lies wholly under it, at five points 3 um apart, which the sign-off
+configuration of the top lists as its supply sources. The outline gives 7
+columns and 5 rows, 35 pads and 525 points on each rail, and 6.1 mA for an
+average bump.
+
+17.5 Hand budget
+----------------
+
+The worst path runs from a bank pin to the pad rows of the bank column. The
+pin's current splits over the column's vias, so the nearest via takes about
+half of it. The M7 column and the three M9 straps under each pad carry the
+bank's line load of 0.75 mA/um (39.7 mA per 53 um of bank pitch) to the pad
+points, over at most 14 um between the outer points of two rows. Together
+they are 8.3 um of metal at 0.401 ohm a square, 0.048 ohm/um. The budget of
+this path is given below.
+
+.. table:: Drop from a bank pin to its bumps (estimate)
+
+   ==============================================  ============  =======  ======
+   Element                                         Resistance    Current  Drop
+   ==============================================  ============  =======  ======
+   M6 pin, 0.308 um from the centre line to a via  0.41 ohm      2.5 mA   1.0 mV
+   V6 array, 28 cuts of 8.2 ohm                    0.29 ohm      2.5 mA   0.7 mV
+   M7 column strap to M8, 1.25 um on average       0.92 ohm      0.7 mA   0.6 mV
+   V7 and V8 arrays, 133 and 169 cuts              0.10 ohm      5.0 mA   0.5 mV
+   column to the pad points, 14 um                 0.048 ohm/um  10 mA    3.5 mV
+   total                                                                  6.3 mV
+   ==============================================  ============  =======  ======
+
+The estimate of 6.3 mV (0.90%) leaves 9.5 mV of the top's share. The drop
+runs below are each made on a copy of the routed top with the top's own
+supply wiring replaced, and list the worst instance of each rail.
+
+.. table:: Static IR drop of the top
+
+   ===============  ===========================================  =================  =================
+   Run              Grid and bumps                               VDD                VSS
+   ===============  ===========================================  =================  =================
+   signoff-c1394ee  first grid and bumps                         4.82%, 33.8 mV     7.58%, 53.1 mV
+   ir-0             first grid, rebuilt                          4.82%, 33.8 mV     7.58%, 53.1 mV
+   ir-2             M8 and M9 as above, no M7 column             3.24%, 22.7 mV     3.22%, 22.5 mV
+   ir-1             as above, columns every 40 um from the bank  0.67%, 4.68 mV     0.63%, 4.42 mV
+                    line only
+   ir-3             as above                                     0.67%, 4.68 mV     0.63%, 4.38 mV
+   ===============  ===========================================  =================  =================
+
+In ir-2 the nearest vias stood 5.0 and 5.8 um from the centre line, and the
+M6 pin alone took about three quarters of the drop (15 to 20 mV). In ir-3 the
+worst points were banks 3 (VDD) and 0 (VSS), and the ingress dropped 1.5 mV
+and 1.9 mV. Note
+that the copies keep the old signal routing, so 8 signal segments on M7
+overlap the new straps, which the drop analysis does not see. The figures
+remain estimates until the top is built again with this grid and its own
+sign-off run is made. A real partition draws its current over its whole
+area, so its drop at the top is expected to be lower than the sign-off
+model gives.
 
 18 Verification
 ===============

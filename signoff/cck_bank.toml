@@ -32,16 +32,19 @@ name     = "rst_n"
 input_ns = [0.0, 0.626]
 driver   = "SDFHx1_ASAP7_75t_R"
 
+# Scan data comes from the previous level's chain-end latch, which opens on
+# the falling edge, so its earliest change is half a period less 50 ps of
+# skew between the two levels' trees
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.0, 0.72]
+input_ns = [0.45, 0.72]
 driver   = "DLLx1_ASAP7_75t_R"
 
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["shift"]
-input_ns = [0.0, 5.22]
+input_ns = [4.95, 5.22]
 driver   = "DLLx1_ASAP7_75t_R"
 
 [[timing.port]]

@@ -48,6 +48,11 @@ set scan_direction  loop
 # 0.35 and 0.2).
 set routing_adjustments {M2 0.5 M3 0.15 M4 0.3 M5 0.1 M6 0.2}
 
+# The seen table's update paths read -55.7 ps at SS after repair at global
+# route, and detailed routing gained 20 to 45 ps on them before, so the
+# level is routed in detail from -100 ps
+set route_setup_floor -100
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------

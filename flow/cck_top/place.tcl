@@ -12,7 +12,12 @@ read_constraints
 # Global placement
 # ----------------------------------------------------------------------------
 source $flow_dir/$level/clock.tcl
-global_placement -density $place_density -timing_driven -routability_driven
+
+# Not timing-driven: the placer's own buffers all went to the top strip's
+# region, 873 of them, so that 28 nets from the ingress to the banks ran
+# east to the strip and back (a 200 um detour, 8 buffers, about 500 ps at
+# SS). Resizing after placement buffers the long nets where they run.
+global_placement -density $place_density -routability_driven
 save_stage global_place
 
 # ----------------------------------------------------------------------------

@@ -8,15 +8,16 @@ source $flow_dir/lib/report.tcl
 
 load_stage stitched
 read_constraints
+buffer_ports_at_pins {input output}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Electrical repair, then setup
 # ----------------------------------------------------------------------------
-repair_design
+repair_electrical
 detailed_placement
 repair_setup
-repair_design
+repair_electrical
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,9 +2,10 @@
 # clock_tree.tcl : clock tree build and its report
 # ============================================================================
 
-# Clock buffers are RVT, as the flops are
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root    BUFx12_ASAP7_75t_R
+# Clock buffers are LVT. With the RVT buffers of the flops the bank's tree
+# read 438 ps of insertion at SS after placement, with LVT 359 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root    BUFx12_ASAP7_75t_L
 
 # A gate that drives a memory's clock pin gets this size; ICGx1 gave the
 # register files' clock pins 381 ps of slew against the 320 ps limit.
@@ -31,7 +32,94 @@ proc size_memory_clock_gates {} {
 proc build_clock_tree {} {
     clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
         -buf_list $::clock_buffers -root_buf $::clock_root
+    split_wide_leaves
     set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Leaves that span too far
+# ----------------------------------------------------------------------------
+# The tree builder clusters the sinks of the main register net only. Behind a
+# clock gate it builds a plain tree, whose leaves in the bank drove up to 20
+# registers spread over 56 um (half perimeter), and those read up to 93 ps of
+# clock slew at TT after routing against the limit of 60. A buffer that
+# drives four registers or more is cloned, at the same level of the tree,
+# until each copy's sinks span at most clock_leaf_span.
+set clock_leaf_span 30.0
+
+proc sink_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($units)}] \
+         [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+}
+
+proc centroid {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc split_wide_leaves {} {
+    set block [ord::get_db_block]
+    set work {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf* [$inst getName]]} { lappend work $inst }
+    }
+    set clones 0
+    while {[llength $work]} {
+        set buffer [lindex $work end]
+        set work [lrange $work 0 end-1]
+        set output [$buffer findITerm Y]
+        set net [$output getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} { lappend sinks $iterm }
+        }
+        set registers 0
+        foreach iterm $sinks {
+            if {![string match clkbuf* [[$iterm getInst] getName]]} { incr registers }
+        }
+        if {$registers < 4} continue
+        lassign [sink_span $sinks] width height
+        if {$width + $height <= $::clock_leaf_span} continue
+
+        # Halves along the longer side
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set sorted [lsort -integer -command [list apply {{axis a b} {
+            expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+        }} $axis] $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        set first [lrange $sorted 0 [expr {$half - 1}]]
+        set second [lrange $sorted $half end]
+
+        set name [$buffer getName]_split_[incr clones]
+        set clone [odb::dbInst_create $block [$buffer getMaster] $name]
+        set clone_net [odb::dbNet_create $block ${name}_net]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+        [$clone findITerm Y] connect $clone_net
+        foreach iterm $second {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation {*}[centroid $second]
+        $clone setPlacementStatus PLACED
+        $buffer setLocation {*}[centroid $first]
+        lappend work $buffer $clone
+    }
+    utl::info FLW 44 "$clones clock leaf buffers cloned to keep their sinks within $::clock_leaf_span um."
 }
 
 # ----------------------------------------------------------------------------

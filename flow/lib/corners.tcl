@@ -32,9 +32,10 @@ foreach partition $partitions {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-# Setup is judged at SS, hold at SS and FF. The memories have a typical view
-# only, which stands in at both corners under the SDC's derate.
-set corners {SS FF}
+# Setup is judged at SS, hold at every corner, because sign-off holds each
+# of SS, TT and FF to it. The memories have a typical view only, which stands
+# in at every corner under the SDC's derate.
+set corners {SS TT FF}
 define_corners {*}$corners
 foreach corner $corners {
     foreach file [kit_liberty $corner] {
@@ -83,7 +84,7 @@ proc read_constraints {} {
 # ----------------------------------------------------------------------------
 # Corner report
 # ----------------------------------------------------------------------------
-# Setup at SS and hold at both corners, in ps, with scan_en held low
+# Setup and hold at every corner, in ps, with scan_en held low
 proc report_corners {stage} {
     set_case_analysis 0 [get_ports scan_en]
     set channel [open $::out_dir/${stage}_corners.rpt w]

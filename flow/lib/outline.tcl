@@ -21,7 +21,9 @@ set ingress_width    99.792
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-set top_margin_west   2.160
+# The west margin holds the buffers of the 848 event inputs, placed at their
+# pins in front of the ingress (rows 2.5 um wide outside its halo)
+set top_margin_west   3.888
 set top_margin_south  4.032
 set top_margin_north  4.032
 set top_strip_width  15.120

@@ -1,7 +1,67 @@
 # ============================================================================
-# repair.tcl : setup repair with the SLVT share held to a quarter
+# repair.tcl : port buffers, electrical and setup repair
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port meets a buffer at its pin. The buffers are dont_touch,
+# because setup repair otherwise takes them out again (its unbuffer move) and
+# leaves the port driving a long wire into logic.
+set port_buffer_cell BUFx4f_ASAP7_75t_R
+
+proc buffer_ports_at_pins {directions} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set direction [string tolower [$bterm getIoType]]
+        if {$direction ni $directions || [$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] == 0} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $units)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $units)}]
+        set name port_buffer_[$bterm getName]
+        set name [string map {[ _ ] _} $name]
+        insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets -quiet [$net getName]] \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name $name
+        incr count
+    }
+    # Supplies first: global_connect passes over dont_touch instances
+    global_connect
+    set buffers [get_cells port_buffer_*]
+    if {[llength $buffers]} { set_dont_touch $buffers }
+    utl::info FLW 75 "$count ports buffered at their pins ([join $directions {, }])."
+}
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# Repair works to 80% of the slew limit, because the estimates before
+# routing read the long nets faster than extraction does (187 ingress pins
+# over 320 ps at sign-off after repair to the full limit)
+proc repair_electrical {} {
+    repair_design -slew_margin 20 -cap_margin 10
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# Hold repair buffers an input at the port's own pin, which a dont_touch port
+# buffer refuses (RSZ-3009), so the port buffers are free while it runs. It
+# removes no buffer.
+proc repair_hold {margin percent} {
+    set buffers [get_cells -quiet port_buffer_*]
+    if {[llength $buffers]} { unset_dont_touch $buffers }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    if {[llength $buffers]} { set_dont_touch $buffers }
+}
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
 # RVT and LVT first; SLVT only where that leaves paths failing
 proc repair_setup {} {
     set slvt [get_lib_cells *_ASAP7_75t_SL]

@@ -91,9 +91,9 @@ proc check_overflow {report} {
 # gated as the first route's is.
 proc repair_routed {} {
     estimate_parasitics -global_routing
-    repair_design
+    repair_electrical
     repair_setup
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+    repair_hold 10 10
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_iterations $::route_congestion_iterations \
@@ -111,7 +111,7 @@ proc repair_routed {} {
 proc check_global_timing {} {
     set_case_analysis 0 [get_ports scan_en]
     set setup [sta::worst_slack -corner SS -max]
-    set hold  [tcl::mathfunc::min [sta::worst_slack -corner SS -min] [sta::worst_slack -corner FF -min]]
+    set hold  [tcl::mathfunc::min {*}[lmap corner $::corners { sta::worst_slack -corner $corner -min }]]
     unset_case_analysis [get_ports scan_en]
     if {$setup < $::route_setup_floor || $hold < $::route_hold_floor} {
         save_stage global_route

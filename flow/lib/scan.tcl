@@ -117,14 +117,20 @@ proc stitch_scan_chains {clock_port heads out_port rise direction lockup} {
             $previous rename "scan_head_$chain"
         }
         if {$lockup} {
-            # Lockup latch, placed next to the last flop until legalised
+            # Lockup latch at the scan_out pin. The hop from it to the next
+            # level has half a cycle, so the wire from the last flop, which
+            # has a whole one, is taken on the latch's input instead.
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
             [$latch findITerm D] connect $net
             [$latch findITerm CLK] connect $clock
             set tail [odb::dbNet_create $block "scan_tail_$chain"]
             [$latch findITerm Q] connect $tail
             $scan_out connect $tail
-            $latch setLocation {*}[[lindex $order end 0] getLocation]
+            set core [$block getCoreArea]
+            set pin [[lindex [$scan_out getBPins] 0] getBBox]
+            set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $units)}]
+            set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $units)}]
+            $latch setLocation $x $y
             $latch setPlacementStatus PLACED
         } else {
             $scan_out connect $net

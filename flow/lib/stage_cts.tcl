@@ -42,9 +42,9 @@ report_corners cts_tree
 # ----------------------------------------------------------------------------
 # Hold takes 10 ps over the SDC's 8 ps uncertainty, because flat timing
 # at the top sees 4 to 6 ps less hold inside a block.
-repair_design
+repair_electrical
 repair_setup
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_hold 10 30
 detailed_placement
 check_placement -verbose
 
