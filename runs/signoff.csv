@@ -4,32 +4,32 @@ cck_bank,bench_events_per_kcycle,8000
 cck_bank,bench_latency_cycles,13
 cck_bank,bench_traffic_end_ns,3084
 cck_bank,bench_traffic_start_ns,84
-cck_bank,cell_area_um2,3718.09
+cck_bank,cell_area_um2,3753.34
 cck_bank,core_area_um2,8531.05
 cck_bank,die_area_um2,8966.91
 cck_bank,excepted_endpoints,0
 cck_bank,exceptions,2
-cck_bank,hold_slack_ns,-0.001511
+cck_bank,hold_slack_ns,0.007553
 cck_bank,period_ns,1
-cck_bank,power_mw,27.767
-cck_bank,setup_slack_ns,0.016812
+cck_bank,power_mw,28.3607
+cck_bank,setup_slack_ns,0.010346
 cck_bank,synth_cells,20149
 cck_bank,timed_endpoints,19718
-cck_bank,wire_length_um,208843
+cck_bank,wire_length_um,216975
 cck_ingress,bench_cycles,3116
 cck_ingress,bench_events_per_kcycle,8000
 cck_ingress,bench_latency_cycles,13
 cck_ingress,bench_traffic_end_ns,3084
 cck_ingress,bench_traffic_start_ns,84
-cck_ingress,cell_area_um2,6158.17
+cck_ingress,cell_area_um2,6191.18
 cck_ingress,core_area_um2,19979.5
 cck_ingress,die_area_um2,20348
 cck_ingress,excepted_endpoints,0
 cck_ingress,exceptions,2
-cck_ingress,hold_slack_ns,0.000667
+cck_ingress,hold_slack_ns,0.006108
 cck_ingress,period_ns,1
-cck_ingress,power_mw,34.0371
-cck_ingress,setup_slack_ns,-0.064601
+cck_ingress,power_mw,34.9048
+cck_ingress,setup_slack_ns,-0.068105
 cck_ingress,synth_cells,32705
 cck_ingress,timed_endpoints,30348
-cck_ingress,wire_length_um,590754
+cck_ingress,wire_length_um,593307
