@@ -57,7 +57,7 @@ flat-timing: $(FLAT_INPUTS)
 	    [ $$status -eq 0 ] || { echo "flat-timing $$corner: FAIL (exit $$status, $(FLAT_DIR)/$$corner.log)"; failed=1; }; \
 	done; [ $$failed -eq 0 ]
 
-# The ingress reset net slowed by 150 ps must add exactly one miss to the
+# The ingress reset net slowed to 400 ps must add exactly one miss to the
 # clean run at SS, the budget of u_ingress rst_n. The clean run's log is the
 # reference, so it must be newer than the script, the case and the inputs.
 FLAT_CASE      := tests/cases/flat_timing_slow_reset.sdf
