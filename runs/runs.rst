@@ -50,6 +50,18 @@ views are estimates.
    route-c1394ee    cck_top      detail rt.  -23.6     -60.5     -9.4   0         0       83.1%
    signoff-c1394ee  cck_top      sign-off    -23.6     -60.6     -8.3   n/a       300     83.1%
    flat-c1394ee     all          flat STA    -71.7     -9,086    -10.5  n/a       n/a     n/a
+   gr78-e61999a     cck_ingress  global rt.  -125.0    -70,158   -14.9  33,507    n/a     53.9%
+   gr78-region      cck_ingress  global rt.  -117.4    -9,290    -2.3   98,965    n/a     53.9%
+   gr78-m7          cck_ingress  global rt.  -146.0    -15,311   -10.8  0         n/a     53.9%
+   route-2feb604    cck_bank     detail rt.  +10.3     0.0       +7.6   0         0       57.7%
+   signoff-2feb604  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0       57.7%
+   route-2feb604    cck_ingress  global rt.  -55.7     -233.8    +9.5   0         n/a     45.4%
+   route-2feb604    cck_ingress  detail rt.  -68.1     -6,033    +6.1   0         0       45.4%
+   signoff-2feb604  cck_ingress  sign-off    -68.1     -6,033    +6.1   n/a       0       45.4%
+   route-2feb604    cck_top      global rt.  +0.7      0.0       +9.9   0         n/a     82.7%
+   route-2feb604    cck_top      detail rt.  -0.3      -0.3      -2.2   0         0       82.7%
+   signoff-2feb604  cck_top      sign-off    -0.3      -0.3      +1.4   n/a       0       82.7%
+   flat-2feb604     all          flat STA    -66.5     -5,341    -1.9   n/a       n/a     n/a
    ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
 
 Runs from cts-94b581c on give hold at FF after extraction where routed, and
@@ -71,6 +83,15 @@ parasitics. route-5ed215f stopped in hold repair at its buffer limit (its hold c
 is before repair); route-c1394ee balanced the top's clock again on the
 global routes (second-pass.rst, sections 6 and 7).
 
+The gr78 runs are global routes of the 78.6 um ingress with ten congestion
+passes and no non-default rules on the clock nets, before repair; their
+overflow counts edges and their utilization is the placed one
+(third-pass.rst, section 1). The runs at 2feb604 give hold as the worst of
+SS, TT and FF, and their utilization is after routing, before fill.
+signoff-check-2feb604 is the top's ir, power and levels checks alone, run
+after the ingress's recorded run, because the top's whole run read no
+ingress run while that one emptied its folder.
+
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
 and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts
 the five partitions as macros. Its slack
@@ -86,3 +107,4 @@ from partitions without clock trees (section 3 of the placement record).
 * Clock tree and routing of cck_bank, first try: route-bank.rst
 * First full pass, clock trees to GDS and sign-off: first-pass.rst
 * Top clock tree, wider ingress, top GDS: second-pass.rst
+* Closure pass on the misses of sign-off: third-pass.rst

@@ -234,3 +234,63 @@ router re-routed only the 72 touched nets, but two M2 shorts against held
 wires stayed through 64 passes and the router crashed while writing access
 points back (signal 11 in dbITerm::setAccessPoint). The flow's own repairs
 now close the bank's hold, so no ECO is in the flow.
+
+11 Runs to GDS and sign-off
+===========================
+
+Each level was built again from placement with this flow at commit 2feb604
+(bank and ingress 6 threads, top 8). The bank's global route overflowed 69
+g-cells, and none after repair; the ingress's and the top's none. Every
+detailed route ended with no violation.
+
+.. table:: Flow figures after routing (SS setup, worst hold of SS, TT, FF)
+
+   ===========  ==========  ==========  ===========  ==============
+   Level        Setup (ps)  Hold (ps)   Cells        Insertion (ps)
+   ===========  ==========  ==========  ===========  ==============
+   bank         +10.3       +7.6        24,032       384.4
+   ingress      -68.1       +6.1        42,449       329 (sign-off)
+   top          -0.3        -2.2        9,260        544 (sign-off)
+   ===========  ==========  ==========  ===========  ==============
+
+The bank's sign-off (signoff-2feb604, recorded) is SIGNOFF OPEN. Hold, slew,
+clock slew, the M4 rules and the port buffers of its inputs now pass. Its
+port skew reads 57.1 ps against 50: 22 of its 392 port registers sit on
+branches that the balancing left up to 57 ps late, because it balances each
+branch's mean and not the port registers within it. Its eight scan_out
+ports meet their latches directly, since the flow buffers only inputs.
+
+The ingress's sign-off (signoff-2feb604, recorded) is SIGNOFF OPEN. Setup
+reads -68.1 ps on 343 endpoints (-64.6 ps on 511 before) from the seen
+table's entries into the load rows, slew 19 pins at SS (187 before), and
+its scan_out ports as in the bank. Clock slew and the M4 rules pass.
+
+The top's sign-off ran while the ingress's recorded run was emptying its
+folder, so its levels check found no ingress run and its power counted the
+ingress at nothing; a run of the ir, power and levels checks alone followed
+(signoff-check-2feb604). The top's misses are one half-cycle scan hop
+(-0.3 ps), slew on 17 pins of the long buses from the ingress to the strip,
+the die area, the partitions' state and its record. Hold (+1.4 ps at FF),
+port buffers, the macros' views, the M4 rules and IR drop pass.
+
+.. table:: Sign-off before and after this pass
+
+   ==========================  ===================  ===================
+   Figure                      Before               After
+   ==========================  ===================  ===================
+   Bank hold at FF             -1.5 ps              +7.6 ps
+   Bank DRC (M4 markers)       72                   0
+   Ingress setup at SS         -64.6 ps             -68.1 ps
+   Ingress slew misses at SS   187 pins             19 pins
+   Top setup at SS             -23.6 ps             -0.3 ps
+   Top hold (worst corner)     -8.3 ps at TT        +1.4 ps at FF
+   Top port buffers            861 ports missing    pass
+   Top IR drop VDD / VSS       4.82% / 7.58%        0.683% / 0.640%
+   Top DRC (M4 markers)        300                  0
+   Flat setup / hold           -71.7 / -10.5 ps     -66.5 / -1.9 ps
+   Flat skew SS / FF           84.1 / 63.4 ps       90.5 / 69.7 ps
+   ==========================  ===================  ===================
+
+The routed scan flush passes on all eight chains of the bank, the ingress
+and the assembled top, and the final floorplan and scan checks pass at every
+level. make signoff was not run from a clean checkout in this pass.

@@ -18,18 +18,24 @@ models in [doc/models.rst](doc/models.rst). Runs are recorded in
 
 ## Status
 
-The design is **not signed off**. Every level now has a routed database
-with no router violations, a GDS and a sign-off run in both modes at every
-corner, and flat timing has run at SS and FF; every miss stands in
-`signoff/pending`. The bank misses sign-off by small margins. The ingress
-was widened from 78.6 to 99.8 um, because its seen table's wiring
-overflowed M3 and M5 at the planned width, and misses setup by 64.6 ps. The
-top's clock tree feeds the partitions' clock pins from the port by a trunk
-of their own and is balanced again on the global routes (runs/second-pass.rst,
-sections 1 and 6); the top misses sign-off mainly on static IR drop (7.6%
-against 2.25%), port buffers and hold at its west inputs. Skew across the
-hierarchy is 84.1 ps at SS and 63.4 ps at FF in flat timing. The RTL is
-frozen at commit fa4693e (specification, section 19).
+The design is **not signed off**. Every level has a routed database with no
+router violations, a GDS and a sign-off run in both modes at every corner,
+and flat timing has run at SS and FF; every miss stands in
+`signoff/pending`. This pass (runs/third-pass.rst) put a buffer at every
+port, repaired hold at SS, TT and FF and slew to 80% of the limit, built the
+clock tree of LVT buffers with its wide leaves split, moved the chain-end
+lockup latches to the scan_out pins, drew the memories' abstracts to the M4
+rules and designed the top's supply grid from its current. The bank and the
+ingress are SIGNOFF OPEN. The bank misses only its port skew (57.1 ps
+against 50) and buffers at its eight scan_out ports. The ingress misses
+setup by 68.1 ps in its seen table, slew on 19 pins and the same scan_out
+buffers. It stays 99.8 um wide: three layouts of the planned 78.6 um strip
+failed at global route, so the die misses its area goal. The top misses
+setup by 0.3 ps on one scan hop and slew on 17 pins; its hold, port
+buffers, IR drop and macro views now pass. No ECO stage on a routed
+database is in the flow: the one tried re-routed the whole bank, and a
+version that held the untouched nets crashed the router (runs/third-pass.rst,
+section 10). The RTL is frozen at commit fa4693e (specification, section 19).
 
 | Item | State |
 |---|---|
@@ -37,16 +43,15 @@ frozen at commit fa4693e (specification, section 19).
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | bank 29 of 30 and 20 of 20 (test=epochs), top 28 of 30 and 20 of 20, coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: clock tree, routing, GDS, hand-off views | closed to GDS: 0 router violations |
-| Bank: sign-off | SIGNOFF OPEN: hold at FF -1.5 ps on two scan-in paths, slew, port buffers, clock-pin slew at TT, 72 M4 DRC markers at a register file (signoff/pending); figures recorded in runs/signoff.csv |
-| Ingress: routing, GDS, sign-off | SIGNOFF OPEN: 99.8 um wide, 0 router violations; setup -64.6 ps on 511 endpoints, slew, port buffers, two clock pins at TT, 38 M4 markers at a trace RAM (signoff/pending); hold, LVS and routing pass; figures recorded |
-| Top: clock tree, routing, GDS, hand-off views | closed to GDS: 0 router violations, flow setup -23.6 ps at SS and hold -4.5 ps at FF after fill |
-| Top: sign-off | SIGNOFF FAIL in its run, made before its misses were listed: setup -23.6 ps on scan hops, hold -8.3 ps at the west inputs, IR drop 4.8% and 7.6%, 861 port buffers, slew, 300 M4 DRC markers, LEF obstruction layers, partitions not signed off, record (signoff/pending) |
-| Flat timing at SS and FF, skew across the hierarchy | run: worst setup -71.7 ps, worst hold -10.5 ps, skew 84.1 and 63.4 ps; its boundary budget table is not yet a faithful measure (signoff/pending) |
-| Static IR drop | bank 0.485% and ingress 0.626% against 0.75%; top 4.82% (VDD) and 7.58% (VSS) against 2.25%, open |
+| Bank: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN, recorded: 0 router violations; setup +10.3 ps, hold +7.6 ps at FF; open on port skew and 8 scan_out port buffers (signoff/pending) |
+| Ingress: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN, recorded: 99.8 um wide, 0 router violations; setup -68.1 ps on 343 endpoints, slew on 19 pins at SS, 8 scan_out port buffers (signoff/pending) |
+| Top: routing, GDS, hand-off views | closed to GDS: 0 router violations; flow setup -0.3 ps at SS, hold -0.6 ps at FF after fill |
+| Top: sign-off | SIGNOFF FAIL in its run (signoff-2feb604), which still listed rows that it closed: open on setup -0.3 ps on one scan hop from bank 0, slew on 17 pins, die area, the partitions' state and its record; hold +1.4 ps at FF, port buffers, macros, M4 DRC and IR drop pass (signoff/pending) |
+| Flat timing at SS and FF, skew across the hierarchy | run: worst setup -66.5 ps (inside the ingress), worst hold -1.9 ps (west inputs into the ingress), skew 90.5 and 69.7 ps; scan hops from the ingress to bank 3 +42.6 ps or more, from bank 0 to the top -5.8 ps; port budgets missed by most groups (signoff/pending) |
+| Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
-| Scan flush of routed netlists | bank, ingress and the assembled top pass on all eight chains |
-| make signoff from a clean checkout | run once at 26069d5 (runs/first-pass.rst, section 7), before this pass's fixes; the runs of this pass were made stage by stage |
+| Final floorplan and scan checks of the routed levels | pass at every level (20, 20 and 19 checks) |
+| make signoff from a clean checkout | run once at 26069d5 (runs/first-pass.rst, section 7); the runs of this pass were made stage by stage |
 
 ## Targets and measured results
 
@@ -57,23 +62,23 @@ the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | bank routed: sign-off setup +16.8 ps at SS, hold -1.5 ps at FF (two scan-in paths) | signoff-fdf31a5 |
-| | | ingress routed: sign-off setup -64.6 ps at SS, hold +0.7 ps at FF | signoff-90a0d67 |
-| | | top routed: sign-off setup -23.6 ps at SS, hold -8.3 ps at TT; flat: -71.7 ps at SS, -10.5 ps at FF | signoff-c1394ee, flat-c1394ee |
+| Clock | 1.0 GHz at SS | bank routed: sign-off setup +10.3 ps at SS, hold +7.6 ps at FF | signoff-2feb604 (bank) |
+| | | ingress routed: sign-off setup -68.1 ps at SS, hold passes at every corner | signoff-2feb604 (ingress) |
+| | | top routed: sign-off setup -0.3 ps at SS, hold passes at every corner; flat: -66.5 ps at SS, -1.9 ps at FF | signoff-2feb604 (top), flat-2feb604 |
 | Latency | fixed, at most 15 cycles | 13 cycles; gate-level runs of the bank's netlists pass | signoff bench at 517155c; signoff gatesim, bank, 8761e33 |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | signoff bench, commit 517155c |
-| Cells, bank | 20,000 estimate | 24,017 routed (20,149 synthesized) | route-1922d63 |
-| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,833 routed (32,705 synthesized) | route-505d2d7 |
-| Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,661 routed (4,917 synthesized) | route-c1394ee |
-| Utilization | banks 52%, ingress 54% at start | bank 52.9% placed, 57.3% routed; ingress 42.5% placed at 99.8 um (54% at 78.6 um did not route) | route-1922d63, route-505d2d7 |
-| Top outline | about 1.5 to 1, channels at most 10 um | 332.8 x 212.0 um (1.57), 8.064 um | floorplan, commit b8d7a10 |
-| SLVT share | at most 25% | bank 0.4%, ingress 0.1% routed | route-1922d63, route-505d2d7 |
-| Scan | eight chains per partition | eight per level; flush of placed netlists passes | check-floorplan, scan-flush |
-| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 84.1 ps at SS, 63.4 ps at FF; bank alone 92.1 ps, ingress alone 57.9 ps (sign-off clock_skew) | flat-c1394ee, signoff-fdf31a5, signoff-90a0d67 |
-| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.626% (4.4 mV); top 4.82% VDD, 7.58% VSS (53.1 mV) | signoff-fdf31a5, signoff-90a0d67, signoff-c1394ee |
-| Power | about 150 to 175 mW for the checker (estimate) | checker 148.4 mW on the workload; bank 27.8 mW (19.6 mW of it macros), ingress 34.0 mW (estimates: typical-only macro views) | signoff-c1394ee, signoff-fdf31a5, signoff-90a0d67 |
+| Cells, bank | 20,000 estimate | 24,032 routed (20,149 synthesized) | route-2feb604 |
+| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,449 routed (32,705 synthesized) | route-2feb604 |
+| Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,260 routed (4,917 synthesized) | route-2feb604 |
+| Utilization | banks 52%, ingress 54% at start | bank 57.7% routed; ingress 45.4% routed at 99.8 um (54% at 78.6 um did not route, runs/third-pass.rst section 1) | route-2feb604 |
+| Top outline | about 1.5 to 1, channels at most 10 um; die at most 66,500 um2 | 334.5 x 212.0 um (1.58), 70,906 um2, 8.064 um channels; the area goal is missed (signoff/pending) | floorplan, commit 2feb604 |
+| SLVT share | at most 25% | bank 0.0%, ingress 0.1%, top own logic 0.6% routed | route-2feb604 |
+| Scan | eight chains per partition | eight per level; flush of placed and routed netlists passes, the assembled top included | check-floorplan, scan-flush, scan-flush-final at 2feb604 |
+| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 90.5 ps at SS, 69.7 ps at FF; bank alone 84.6 ps, ingress alone 43.8 ps (sign-off clock_skew) | flat-2feb604, signoff-2feb604 |
+| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.523% (3.7 mV); top 0.683% VDD, 0.640% VSS (4.8 mV) | signoff-2feb604, signoff-check-2feb604 |
+| Power | about 150 to 175 mW for the checker (estimate) | checker 151.6 mW on the workload; bank 28.4 mW, ingress 34.9 mW (estimates: typical-only macro views) | signoff-check-2feb604 (checker), signoff-2feb604 |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301 |
-| Flat timing at SS and FF | boundary paths within budget | run; boundary slacks positive except the half-cycle scan hops (-71.7 ps); budget shares not yet measured faithfully | flat-c1394ee |
+| Flat timing at SS and FF | boundary paths within budget | run; worst setup -66.5 ps inside the ingress, scan hops from -5.8 ps (bank 0 to the top) up; most port groups use more than their budget (a bank's in_* 237 to 358 ps against 91) | flat-2feb604 |
 
 ## Building and testing
 
@@ -96,7 +101,7 @@ so CI leaves it out and `make signoff` covers the top.
 | `make LEVEL-cts`, `-route`, `-final` | clock tree, routing, and GDS with netlist and parasitics |
 | `make LEVEL-handoff-views`, `handoff-LEVEL` | hand-off LEF and Liberty per corner (one session a corner), and the hand-off folder build/handoff/LEVEL (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff-LEVEL` | `signoff run` on a routed level into build/signoff/LEVEL |
-| `make flat-timing`, `flat-timing-selftest` | timing across both levels at SS and FF from the sign-off runs' netlists and parasitics; its bad input slows the ingress |
+| `make flat-timing`, `flat-timing-selftest` | timing across both levels at SS and FF from the sign-off runs' netlists and parasitics, with each scan hop split into cells and wires; its bad input slows the ingress's reset net past its budget |
 | `make check-floorplan`, `check-final` | placed or routed design against the floorplan, utilization, SLVT share, pin sides and scan targets |
 | `make four-state` | Icarus run from X with X-filled macros: no control output unknown after reset |
 | `make scan-flush`, `scan-flush-final` | shifts patterns through every chain of the placed, or routed, netlists |
@@ -107,5 +112,15 @@ Tools used from the machine: `signoff` (the project's sign-off; only SIGNOFF
 PASS is signed off, and what it has not passed is listed in
 `signoff/pending`), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `make deps` installs the Debian packages `rumur`, for the models, and `tcl`, whose `tclsh` reads the outline for `scripts/power_sources.py`.
-Build output goes to `build/`, which is never committed.
+`$FLOW_HOME`. `make deps` installs the Debian packages `rumur`, for the
+models, and `tcl`, whose `tclsh` reads the outline for
+`scripts/power_sources.py`. Build output goes to `build/`, which is never
+committed.
+
+Two things seen of the command are worth knowing. The top's ir and power
+checks take each partition's power from that partition's own sign-off
+folder, and with the folder absent a scratch ir run counted the partitions
+at nothing and passed with no note; the partitions' runs must therefore
+stand beside the top's. Its drop solver feeds a partition's current into the
+partition's supply pins at their centre line, which is why the top's grid
+has a dense M7 column there (specification, section 17).
