@@ -13,9 +13,10 @@ KLAYOUT      ?= klayout
 # content.
 define route_level
 
-.PHONY: $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 $(1)-cts:   $(FLOW_BUILD)/$(1)/cts.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/route.odb
+$(1)-eco:   $(FLOW_BUILD)/$(1)/eco.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/final.gds
 
 $(FLOW_BUILD)/$(1)/cts.digest: $(FLOW_BUILD)/$(1)/place.odb $$($(1)_HANDOFF_VIEWS) FORCE
@@ -36,7 +37,18 @@ $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.digest
 	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \
 	    $(OPENROAD) -exit -no_init -log $$(@D)/route.log $(FLOW_DIR)/lib/stage_route.tcl
 
-$(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/route.odb FORCE
+# ECO on the routed database: the level's own edits, only the touched nets
+# routed again
+$(FLOW_BUILD)/$(1)/eco.digest: $(FLOW_BUILD)/$(1)/route.odb $$($(1)_HANDOFF_VIEWS) FORCE
+	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$(filter-out FORCE,$$^) constraints/$(1).func.sdc \
+	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_eco.tcl) \
+	    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl
+
+$(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.digest
+	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \
+	    $(OPENROAD) -exit -no_init -log $$(@D)/eco.log $(FLOW_DIR)/lib/stage_eco.tcl
+
+$(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco.odb FORCE
 	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$< constraints/$(1).func.sdc \
 	    $(addprefix $(FLOW_DIR)/lib/,report.tcl route.tcl finish.tcl clock_tree.tcl stage_finish.tcl stream.py) \
 	    $(FLOW_DIR)/$(1)/setup.tcl

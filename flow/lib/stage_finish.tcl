@@ -8,7 +8,7 @@ source $flow_dir/lib/route.tcl
 source $flow_dir/lib/finish.tcl
 source $flow_dir/lib/clock_tree.tcl
 
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 
