@@ -51,7 +51,8 @@
       "+test=window",
       "+test=seen",
       "+test=lines",
-      "+test=epochs"
+      "+test=epochs",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,7 +49,8 @@
       "+test=wrap",
       "+test=window",
       "+test=seen",
-      "+test=lines"
+      "+test=lines",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

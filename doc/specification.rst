@@ -911,6 +911,13 @@ epoch bit stuck at 0 stays unseen for the old writer and for the second
 change's writer, and one stuck at 1 for the first change's writer. A third
 change would close that for about half as much run time again.
 
+make bench also runs test=reset and test=workload from random flop and
+memory values (+verilator+rand+reset+2 with seed 7), and the sign-off of
+every level runs test=reset in the same way. A module's own reset register
+powers up at a random value too, so the RTL's assertions are judged only
+after a clock edge at which that register was low. This is simulation-only
+code, which synthesis does not read.
+
 The same bench runs at BANK_LINES = 64 (make bench-64). Two scripts of the
 project cover what the bench cannot: make four-state runs the elaborated RTL
 in Icarus from unknown flops and macro contents and fails if out_verdict,

@@ -453,14 +453,23 @@ module cck_bank
   // Assertions
   // ==========================================================================
 
-  // Ingress verdicts, and indexes of the events that reach the vector
+  // Ingress verdicts, and indexes of the events that reach the vector.
+  // Synthesis reads this block as empty. It is kept there, because dropping
+  // it changes the netlist that ABC returns.
   always @(posedge clk) begin
-    if (reset_n) begin
+`ifndef SYNTHESIS
+    // reset_n powers up at a random value in simulation like any other
+    // flop, so the checks also wait for an edge that has reset the bank
+    static logic reset_seen = 1'b0;
+
+    reset_seen |= ~reset_n;
+    if (reset_n && reset_seen) begin
       assert (store_verdict_e6 <= V_SEQUENCE);
       assert (load_verdict_e6 <= V_ADDRESS && load_verdict_e6 != V_CONFIG);
       assert (!store_update_e6 || int'(store_index_e6) < BANK_LINES);
       assert (!load_judge_e6 || int'(load_e6.index) < BANK_LINES);
     end
+`endif
   end
 
 endmodule

@@ -498,16 +498,25 @@ module cck_ingress_seen
   // Invariants
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // reset_n powers up at a random value in simulation like any other flop,
+  // so the checks also wait for an edge that has reset the table
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_n) reset_seen <= 1'b1;
+
   // Every held entry is live until its writer's diagonal moves
   for (genvar a = 0; a < AGENTS; a++) begin : g_check
-    row_aged: assert property (@(posedge clk) disable iff (!reset_n)
+    row_aged: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       (seen_valid_q[a] & ~live[a] & ~diag_moved_q) == '0);
   end
 
   // At most one store of a writer sets the diagonal
   for (genvar w = 0; w < AGENTS; w++) begin : g_check_diag
-    one_winner: assert property (@(posedge clk) disable iff (!reset_n)
+    one_winner: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       (3'(win[0] & st_hot_e2[0][w]) + 3'(win[1] & st_hot_e2[1][w]) + 3'(win[2] & st_hot_e2[2][w]) + 3'(win[3] & st_hot_e2[3][w])) <= 3'd1);
   end
+`endif
 
 endmodule

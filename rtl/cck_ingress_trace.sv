@@ -117,9 +117,18 @@ module cck_ingress_trace
   // Invariants
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // reset_n powers up at a random value in simulation like any other flop,
+  // so the check also waits for an edge that has reset the freeze flop
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_n) reset_seen <= 1'b1;
+
   for (genvar s = 0; s < SLICES; s++) begin : g_check
-    one_access: assert property (@(posedge clk) disable iff (!reset_n)
+    one_access: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
       ~(write[s] & read[s]));
   end
+`endif
 
 endmodule

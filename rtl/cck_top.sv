@@ -495,9 +495,18 @@ module cck_top
   // Invariants
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // reset_n powers up at a random value in simulation like any other flop,
+  // so the check also waits for an edge that has reset the top
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!reset_n) reset_seen <= 1'b1;
+
   // An error that is not a bank's STALE or UNWRITTEN is the ingress's lowest
-  ingress_error_aligned: assert property (@(posedge clk) disable iff (!reset_n)
+  ingress_error_aligned: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     ~error | (record[120:117] == V_STALE) | (record[120:117] == V_UNWRITTEN) |
       (error_valid_d[DELAY-1] & (error_slot_d[DELAY-1] == error_slot)));
+`endif
 
 endmodule
