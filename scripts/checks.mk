@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : four-state reset run and scan chain flush
+# checks.mk : four-state run, scan flush and gate-level bench
 # ============================================================================
 
 CHECKS_DIR ?= build/checks
@@ -47,6 +47,36 @@ scan-flush-cck_top: scan-flush-cck_bank scan-flush-cck_ingress
 scan-flush-assembled: scan-flush-cck_bank scan-flush-cck_ingress
 	SCAN_FLUSH_DIR=$(CHECKS_DIR)/scan_flush SCAN_FLUSH_PARTITIONS=netlist \
 	    scripts/scan_flush.sh cck_top
+
+# ----------------------------------------------------------------------------
+# Testbench on the routed netlists of the assembled top
+# ----------------------------------------------------------------------------
+.PHONY: gate-bench gate-bench-selftest
+
+GATE_BENCH_NETLISTS ?= $(FLOW_BUILD)
+GATE_BENCH_CASE     := tests/cases/gate_bench_late_verdict.v
+
+gate-bench:
+	GATE_BENCH_DIR=$(CHECKS_DIR)/gate_bench GATE_BENCH_NETLISTS=$(GATE_BENCH_NETLISTS) \
+	    scripts/gate_bench.sh
+
+# Verdict bit 0 held back one cycle must fail the workload on its latency
+# line, at 14 cycles, and not on a build error
+gate-bench-selftest:
+	@log=$(CHECKS_DIR)/gate_bench_late_verdict.log; \
+	mkdir -p $(CHECKS_DIR); \
+	if GATE_BENCH_DIR=$(CHECKS_DIR)/gate_bench_late_verdict GATE_BENCH_NETLISTS=$(GATE_BENCH_NETLISTS) \
+	   GATE_BENCH_SHELL=$(GATE_BENCH_CASE) GATE_BENCH_RUNS=workload \
+	   scripts/gate_bench.sh > $$log 2>&1; then \
+	    echo "gate-bench-selftest: FAIL: the late verdict bit passed ($$log)"; exit 1; \
+	fi; \
+	if grep -q '^gate-bench: workload: latency 14 cycles, specified 13 ' $$log && \
+	   grep -q '^gate-bench: FAIL: runs failed' $$log; then \
+	    echo "gate-bench-selftest: pass (the late verdict bit is seen at 14 cycles)"; \
+	else \
+	    tail -n 5 $$log; \
+	    echo "gate-bench-selftest: FAIL: the run failed for another reason ($$log)"; exit 1; \
+	fi
 
 # The floorplan check against a bad setting: an SLVT limit below zero must
 # fail its slvt_share line, and nothing else

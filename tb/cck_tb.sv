@@ -145,7 +145,7 @@ module cck_tb;
       report($sformatf("%s edge %0d out_cfg_data: expected %h got %h", where, e,
                        expected.cfg_data, out_cfg_data));
 
-    if (schedule.marker_edge >= 0 && latency < 0 && out_verdict !== 32'd0)
+    if (schedule.marker_edge >= 0 && e >= schedule.latency_from && latency < 0 && out_verdict !== 32'd0)
       latency = e - schedule.marker_edge;
   endfunction
 
@@ -194,8 +194,6 @@ module cck_tb;
     int cycles;
     cycles = schedule.traffic_end - schedule.traffic_start;
     $display("FIGURE latency_cycles %0d", latency);
-    if (latency != LATENCY)
-      report($sformatf("latency measured %0d cycles, specified %0d", latency, LATENCY));
     $display("FIGURE events_per_kcycle %0d", verdict_count * 1000 / cycles);
     $display("FIGURE traffic_start_ns %0d", longint'(period_ns * (real'(schedule.traffic_start) - 0.5)));
     $display("FIGURE traffic_end_ns %0d", longint'(period_ns * (real'(schedule.traffic_end) - 0.5)));
@@ -203,7 +201,20 @@ module cck_tb;
       if (seen_codes[v] > 0) $display("workload verdicts %-10s %0d", verdict_name(v), seen_codes[v]);
   endfunction
 
+  // West pins to east pins, from the marked event to the first verdict out
+  function automatic void latency_figure();
+    if (latency < 0) begin
+      $display("BENCH LATENCY west-to-east not seen");
+      report($sformatf("no verdict of the event marked at edge %0d", schedule.marker_edge));
+    end else begin
+      $display("BENCH LATENCY west-to-east %0d cycles", latency);
+      if (latency != LATENCY)
+        report($sformatf("latency measured %0d cycles, specified %0d", latency, LATENCY));
+    end
+  endfunction
+
   task automatic finish_run();
+    if (schedule.marker_edge >= 0) latency_figure();
     $display("FIGURE cycles %0d", schedule.edge_count);
     $display("checked %0d verdict slots, %0d mismatches, %0d model disagreements, %0d open verdicts",
              checked, mismatches, schedule.model_errors, schedule.model.unspecified);
@@ -232,16 +243,6 @@ module cck_tb;
     play();
     if (test_name == "workload") workload_figures();
     finish_run();
-  end
-
-  // The design's assertions are judged once the reset pin has been released.
-  // From a random power-up state (the gate-level runs), the design's own
-  // reset flops are high until the pin's low level reaches them, so an
-  // assertion's disable iff would let it judge that state on the first edges.
-  initial begin
-    $assertoff;
-    @(posedge rst_n);
-    $asserton;
   end
 
   // Stops a run that outlasts its schedule by WATCHDOG cycles

@@ -38,8 +38,10 @@ package cck_tb_pkg;
     bit           accepted;
     expect_t      last;
 
-    // Marks for the figures
+    // Marks for the figures. The latency is counted from the marker's edge
+    // to the first verdict that the receiver samples from latency_from on.
     int           marker_edge;
+    int           latency_from;
     int           traffic_start, traffic_end;
 
     function new(longint seed);
@@ -50,6 +52,7 @@ package cck_tb_pkg;
       model_errors = 0;
       stim_rst     = 1'b0;
       marker_edge  = -1;
+      latency_from = 1 << 30;
       traffic_start = 0;
       traffic_end   = 0;
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'hBF58_476D_1CE4_E5B9);
@@ -380,6 +383,7 @@ package cck_tb_pkg;
 
       // Latency of one event into an empty pipeline
       phase = "workload latency";
+      latency_from = edge_count + 1;
       idle(16);
       void'(st(line_at(0, hot_index[0][0]), 0));
       marker_edge = edge_count + 1;
@@ -693,6 +697,34 @@ package cck_tb_pkg;
           tick();
           for (int s = 0; s < SLICES; s++) want(4 + s, V_UNWRITTEN);
         end
+      idle(4);
+
+      // Reset alone in full traffic, released in full traffic. The outputs
+      // are flushed from r + 3 on, the events sampled at q and q + 1 are
+      // dropped, and the one store sampled at q + 2 must be the first
+      // verdict out, 13 edges later.
+      fresh("reset alone");
+      setup_traffic();
+      load_mode  = 1;
+      error_rate = 0;
+      store_mask = 4'hF;
+      traffic(40);
+      stim_rst = 1'b0;
+      latency_from = edge_count + 4;
+      traffic(5);
+      stim_rst = 1'b1;
+      traffic(2);
+      forget();
+
+      phase = "reset alone first accepted cycle";
+      void'(st(line_at(2, hot_index[2][1]), 5));
+      marker_edge = edge_count + 1;
+      tick(); want(2, V_PASS);
+      for (int k = 0; k < 8; k++) if (k != 2) model_check(last.verdict[4*k +: 4] == V_NONE,
+                                                           $sformatf("slot %0d not empty", k));
+      idle(LATENCY + 3);
+      phase = "reset alone after";
+      traffic(40);
       idle(4);
     endfunction
 

@@ -105,6 +105,7 @@ so CI leaves it out and `make signoff` covers the top.
 | `make check-floorplan`, `check-final` | placed or routed design against the floorplan, utilization, SLVT share, pin sides and scan targets |
 | `make four-state` | Icarus run from X with X-filled macros: no control output unknown after reset |
 | `make scan-flush`, `scan-flush-final` | shifts patterns through every chain of the placed, or routed, netlists |
+| `make gate-bench`, `gate-bench-selftest` | the bench's workload and reset runs in Verilator on the routed netlists of the assembled top, which must give BENCH PASS and a latency of 13 cycles. Its bad input holds one verdict bit back a cycle |
 | `make power-sources` | the top's supply source points against scripts/power_sources.py |
 | `make pictures` | layout pictures for runs/ |
 
