@@ -5,19 +5,54 @@
 SIGNOFF_DIR ?= build/signoff
 HANDOFF_DIR ?= build/handoff
 
-.PHONY: handoff signoff flat-timing flat-timing-selftest
+.PHONY: handoff handoff-selftest signoff flat-timing flat-timing-selftest
 .PHONY: $(addprefix signoff-,$(LEVELS)) $(addprefix handoff-,$(LEVELS))
 .PHONY: scan-flush-final $(addprefix scan-flush-final-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
-# Hand-off views of each level
+# Hand-off folder
 # ----------------------------------------------------------------------------
-# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of
-# both modes, copied into one folder per level
-handoff: $(addprefix handoff-,$(LEVELS))
+# One folder per level with its GDS, abstract LEF, Liberty at SS, TT and FF,
+# netlist, SPEF, the SDC of both modes and its pin table, the flat timing
+# reports with the top, and a manifest of the whole. Nothing here builds a
+# flow stage or a view: each view is checked against the database it was
+# written from, and a stale or missing one fails with the target that
+# rebuilds it.
+HANDOFF_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+HANDOFF_CHECK   = $(HANDOFF_PYTHON) scripts/handoff.py
 
-# (one % to a prerequisite word: the views come through their own target)
-$(addprefix handoff-,$(LEVELS)): handoff-%: $(FLOW_BUILD)/%/final.gds %-handoff-views
+# The kit has one extraction rule set, so one SPEF a level serves every
+# corner and is not copied three times
+HANDOFF_NOTES := --note "LEVEL.spef: one file serves SS, TT and FF, because the kit has one extraction rule set" \
+                 --note "cck_top.lef and cck_top_CORNER.lib describe the whole checker as one block" \
+                 --note "the memories have typical timing views only (derated 10%), so figures through them are estimates"
+
+# The pin tables and flat timing reports go in as their last runs left them,
+# passed or not: their verdicts stand in the manifest and in the steps of
+# make signoff
+handoff: $(addprefix handoff-,$(LEVELS))
+	@grep -q 'passed, ' $(PINS_DIR)/check.log 2>/dev/null || { echo "handoff: no finished pin-assignment run ($(PINS_DIR)/check.log)"; exit 1; }
+	@for level in $(LEVELS); do \
+	    $(HANDOFF_CHECK) newer "pin table of $$level (make pin-assignment)" \
+	        --outputs $$(ls $(PINS_DIR)/$$level*.csv 2>/dev/null) --inputs $(FLOW_BUILD)/$$level/final.odb || exit 1; \
+	    cp $(PINS_DIR)/$$level*.csv $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	@$(HANDOFF_CHECK) newer "flat timing (make flat-timing)" \
+	    --outputs $(foreach corner,SS FF,$(FLAT_DIR)/$(corner).rpt $(FLAT_DIR)/$(corner).log) \
+	    --inputs $(FLAT_INPUTS) $(foreach level,$(LEVELS),$(FLOW_BUILD)/$(level)/final.v)
+	@for corner in SS FF; do \
+	    grep -q '^FLAT-TIMING' $(FLAT_DIR)/$$corner.log || { echo "handoff: flat timing at $$corner did not finish ($(FLAT_DIR)/$$corner.log)"; exit 1; }; \
+	    cp $(FLAT_DIR)/$$corner.rpt $(HANDOFF_DIR)/cck_top/flat_timing_$$corner.rpt || exit 1; \
+	done
+	$(HANDOFF_CHECK) manifest $(HANDOFF_DIR) --flow $(FLOW_BUILD) $(HANDOFF_NOTES) \
+	    --note "flat_timing_SS.rpt: $$(grep '^FLAT-TIMING' $(FLAT_DIR)/SS.log)" \
+	    --note "flat_timing_FF.rpt: $$(grep '^FLAT-TIMING' $(FLAT_DIR)/FF.log)" \
+	    --note "LEVEL.pins.csv: pin-assignment check $$(tail -n 1 $(PINS_DIR)/check.log)" $(LEVELS)
+	$(HANDOFF_CHECK) verify $(HANDOFF_DIR)
+
+# The top's GDS must hold each partition's own layout, merged in by the stream
+$(addprefix handoff-,$(LEVELS)): handoff-%:
+	$(HANDOFF_CHECK) views $* $(FLOW_BUILD)
 	@mkdir -p $(HANDOFF_DIR)/$*
 	cp $(FLOW_BUILD)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
 	cp $(FLOW_BUILD)/$*/final.v $(HANDOFF_DIR)/$*/$*.v
@@ -25,10 +60,42 @@ $(addprefix handoff-,$(LEVELS)): handoff-%: $(FLOW_BUILD)/%/final.gds %-handoff-
 	cp $(FLOW_BUILD)/$*/$*.lef $(HANDOFF_DIR)/$*/$*.lef
 	for corner in SS TT FF; do cp $(FLOW_BUILD)/$*/$*_$$corner.lib $(HANDOFF_DIR)/$*/; done
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF_DIR)/$*/
-	@ls -l $(HANDOFF_DIR)/$*
+	$(HANDOFF_CHECK) gds $(HANDOFF_DIR)/$*/$*.gds $* \
+	    $(if $(filter cck_top,$*),$(foreach partition,cck_bank cck_ingress,--partition $(partition)=$(FLOW_BUILD)/$(partition)/final.gds))
 
 # The top's views come from its routed database like the partitions'
 $(eval $(call flow_views,cck_top))
+
+# A top GDS with an empty cell and an undefined one must fail on exactly
+# those two, and a manifest must refuse a file changed after it was written.
+# The manifest's case is a folder of small stand-ins under a digest of the
+# top's SDC, so it needs no build.
+HANDOFF_SELFTEST := $(CHECKS_DIR)/handoff_selftest
+
+handoff-selftest:
+	@mkdir -p $(HANDOFF_SELFTEST)/out/cck_top $(HANDOFF_SELFTEST)/flow/cck_top; \
+	log=$(HANDOFF_SELFTEST)/selftest.log; \
+	$(HANDOFF_PYTHON) tests/cases/handoff_bad_gds.py $(HANDOFF_SELFTEST) > $$log 2>&1 || { cat $$log; echo "handoff-selftest: FAIL: no case written"; exit 1; }; \
+	$(HANDOFF_CHECK) gds $(HANDOFF_SELFTEST)/good.gds cck_top >> $$log 2>&1 || { cat $$log; echo "handoff-selftest: FAIL: the good GDS failed"; exit 1; }; \
+	$(HANDOFF_CHECK) gds $(HANDOFF_SELFTEST)/bad.gds cck_top >> $$log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'cell cck_ingress is referenced and empty' $$log || \
+	    ! grep -q 'cell fakeram_256x64 is referenced and not defined' $$log || ! grep -q 'gds cck_top: FAIL (2)' $$log; then \
+	    cat $$log; echo "handoff-selftest: FAIL: the bad GDS gave exit $$status, not its two faults"; exit 1; \
+	fi; \
+	folder=$(HANDOFF_SELFTEST)/out/cck_top; \
+	for name in cck_top.gds cck_top.lef cck_top.v cck_top.spef cck_top_SS.lib cck_top_TT.lib cck_top_FF.lib \
+	            cck_top.func.sdc cck_top.shift.sdc cck_top.pins.csv flat_timing_SS.rpt flat_timing_FF.rpt; do \
+	    echo "$$name" > $$folder/$$name; \
+	done; \
+	$(FLOW_DIGEST) $(HANDOFF_SELFTEST)/flow/cck_top/handoff_views.digest constraints/cck_top.func.sdc; \
+	$(HANDOFF_CHECK) manifest $(HANDOFF_SELFTEST)/out --flow $(HANDOFF_SELFTEST)/flow cck_top >> $$log 2>&1 && \
+	    $(HANDOFF_CHECK) verify $(HANDOFF_SELFTEST)/out >> $$log 2>&1 || { cat $$log; echo "handoff-selftest: FAIL: the clean folder failed"; exit 1; }; \
+	echo changed >> $$folder/cck_top_FF.lib; \
+	$(HANDOFF_CHECK) verify $(HANDOFF_SELFTEST)/out >> $$log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL  cck_top/cck_top_FF.lib: differs from the manifest' $$log; then \
+	    cat $$log; echo "handoff-selftest: FAIL: a changed Liberty file gave exit $$status"; exit 1; \
+	fi; \
+	echo "handoff-selftest: pass (an empty and an undefined cell fail the GDS, a changed file fails the manifest)"
 
 # ----------------------------------------------------------------------------
 # The sign-off command at each level, in every mode and corner
@@ -119,10 +186,10 @@ signoff-partitions:
 	wait $$bank || status=1; wait $$ingress || status=1; \
 	tail -n 3 $(SIGNOFF_DIR)/cck_bank.out $(SIGNOFF_DIR)/cck_ingress.out; exit $$status
 
-SIGNOFF_STEPS := partitions-final handoff-cck_bank handoff-cck_ingress \
-                 cck_top-final handoff-cck_top \
+SIGNOFF_STEPS := partitions-final cck_top-final cck_top-handoff-views \
                  signoff-partitions signoff-cck_top \
-                 flat-timing flat-timing-selftest scan-flush-final \
+                 flat-timing flat-timing-selftest pin-assignment pin-assignment-selftest \
+                 handoff handoff-selftest scan-flush-final gate-bench gate-bench-selftest \
                  check-final-cck_bank check-final-cck_ingress check-final-cck_top \
                  four-state four-state-selftest
 
@@ -154,3 +221,31 @@ power-sources-selftest:
 	@if $(PYTHON) scripts/power_sources.py --check tests/cases/power_sources_moved.toml; then \
 	    echo "power-sources-selftest: FAIL: a moved point passed"; exit 1; \
 	else echo "power-sources-selftest: pass (the moved point is refused)"; fi
+
+# ----------------------------------------------------------------------------
+# Pin assignment of every level from its routed database
+# ----------------------------------------------------------------------------
+# Pin tables for chip integration, checked against the specification's edges
+# and against the pins they face across the top's margins and channels. The
+# routed databases are read as they stand and never rebuilt from here.
+PINS_DIR  ?= $(CHECKS_DIR)/pins
+PINS_CASE := tests/cases/pin_assignment_faults.json
+PINS_RUN   = timeout 1800 $(OPENROAD) -python -exit -no_init scripts/pin_assignment.py --build $(FLOW_BUILD)
+
+.PHONY: pin-assignment pin-assignment-selftest
+pin-assignment:
+	@mkdir -p $(PINS_DIR)
+	@$(PINS_RUN) --out $(PINS_DIR) 2>&1 | tee $(PINS_DIR)/check.log; exit $${PIPESTATUS[0]}
+
+# Each fault of the case, applied alone to the layout read, must add exactly
+# the failures that it names, and nothing may pass that failed before
+pin-assignment-selftest:
+	@mkdir -p $(PINS_DIR)
+	@log=$(PINS_DIR)/selftest.log; \
+	$(PINS_RUN) --selftest $(PINS_CASE) > $$log 2>&1; status=$$?; \
+	grep -E '^(pass|FAIL|        FAIL|info  clean)' $$log; \
+	if [ $$status -eq 0 ] && grep -Eq '^selftest: [1-9][0-9]* passed, 0 failed$$' $$log; then \
+	    echo "pin-assignment-selftest: pass (every fault of $(PINS_CASE) is refused for its own reason)"; \
+	else \
+	    tail -n 3 $$log; echo "pin-assignment-selftest: FAIL: exit $$status ($$log)"; exit 1; \
+	fi
