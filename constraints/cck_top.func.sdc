@@ -26,7 +26,11 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Views are written without input drivers, because write_timing_model would
+# count them into every arc
+if {![info exists ::abstract_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # The partitions' views carry no slew limit on their pins, so the library's

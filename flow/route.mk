@@ -45,7 +45,7 @@ $(FLOW_BUILD)/$(1)/eco.digest: $(FLOW_BUILD)/$(1)/route.odb $$($(1)_HANDOFF_VIEW
 	    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl
 
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.digest
-	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \
+	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) ECO_LOG=$$(@D)/eco.log \
 	    $(OPENROAD) -exit -no_init -log $$(@D)/eco.log $(FLOW_DIR)/lib/stage_eco.tcl
 
 $(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco.odb FORCE
@@ -59,7 +59,9 @@ $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.digest
 
 $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.def: $(FLOW_BUILD)/$(1)/final.odb
 
-$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def $(FLOW_DIR)/lib/stream.py $$($(1)_GDS)
+# The DEF has no recipe of its own, so make would not see it renewed: the
+# database is named as well
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.odb $(FLOW_DIR)/lib/stream.py $$($(1)_GDS)
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/stream.py -rd design=$(1) -rd def_file=$$< \
 	    -rd out=$$@ -rd lefs="$$(FLOW_LEFS) $$($(1)_LEFS)" -rd gds="$$(FLOW_GDS) $$($(1)_GDS)" \
 	    -rd abstracts="$$($(1)_ABSTRACTS)" > $$(@D)/stream.log 2>&1 \

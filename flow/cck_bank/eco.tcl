@@ -66,6 +66,9 @@ dict for {parent leaves} $parents {
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
+    # The parent's net keeps wires to the leaves that leave it
+    set wire [[[$parent findITerm Y] getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     foreach leaf $leaves {
         set input [$leaf findITerm A]
         $input disconnect
@@ -83,3 +86,19 @@ global_connect
 # Timing after the clock change
 repair_setup
 repair_hold 10 10
+
+# ----------------------------------------------------------------------------
+# Pin access beside the rerouted nets
+# ----------------------------------------------------------------------------
+# The router stopped twice on the SI pin of a flop whose scan net was
+# rerouted, at the same pin with and without padding around the new cells:
+# it found no access point among the untouched wires there (DRT-1231). The
+# wires of every net within 1 um of a pin of a touched net are taken off
+# too, and routed again inside their own guides.
+set touched_pins {}
+foreach net [touched_nets [changed_cells $before]] {
+    foreach iterm [$net getITerms] {
+        lappend touched_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+utl::info FLW 90 "Wires of [clear_around_pins [lsort -unique $touched_pins] 1.0] nets around [llength $touched_pins] pins taken off."

@@ -3,6 +3,6 @@
 # ============================================================================
 
 # Slew, setup and hold on the extracted wires
-repair_electrical
-repair_setup
+strengthen_slew_drivers
+repair_setup_by_sizing
 repair_hold 10 10

@@ -81,6 +81,55 @@ proc touched_nets {changed} {
     return [dict keys $nets]
 }
 
+# Pins that the detailed router found without an access point (DRT-1231),
+# from the stage's log
+proc pins_without_access {} {
+    set channel [open $::env(ECO_LOG)]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    return [lsort -unique [lmap {match pin} $pins { set pin }]]
+}
+
+# Wires of every net on the instances within reach of a pin's instance
+proc clear_around_pins {pins reach} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set margin [expr {round($reach * $units)}]
+    set boxes {}
+    foreach pin $pins {
+        set name [join [lrange [split $pin /] 0 end-1] /]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [sta::sta_to_db_inst [get_cells -quiet [string map {\\ {}} $name]]]
+        }
+        if {$inst eq "" || $inst eq "NULL"} { utl::error FLW 87 "No instance for pin $pin." }
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                        dict set nets $net 1
+                    }
+                }
+                break
+            }
+        }
+    }
+    foreach net [dict keys $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return [dict size $nets]
+}
+
 # Nets of two pins or more that have no wire
 proc unrouted_nets {} {
     set count 0
@@ -136,6 +185,90 @@ proc buffer_output_ports {} {
     utl::info FLW 80 "$count output ports buffered at their pins."
 }
 
+# ----------------------------------------------------------------------------
+# Repairs that keep the routed wires
+# ----------------------------------------------------------------------------
+# The extracted nets have no estimate behind them (EST-0027), so a buffer
+# that repair_design puts on a long net is judged on a wire-load model and
+# lands far from where its wires go: on the ingress such a run read -222 ps
+# after extraction, against 0.0 before it. Slew is therefore mended by a
+# stronger driver of the same function, and setup by sizing alone.
+proc drive_strength {master} {
+    if {[regexp {x(\d+)(p(\d+))?f?_ASAP7} $master -> whole - fraction]} {
+        return [expr {$whole + ($fraction eq "" ? 0 : double("0.$fraction"))}]
+    }
+    return 0
+}
+
+proc stronger_cell {master} {
+    if {![regexp {^(.*?)x[\dp]+f?(_ASAP7_75t_\w+)$} $master -> family flavor]} { return "" }
+    set best ""
+    set best_strength 1e9
+    set strength [drive_strength $master]
+    foreach candidate [get_lib_cells -quiet ${family}x*${flavor}] {
+        set name [get_name $candidate]
+        if {![regexp "^${family}x\[\\dp\]+f?${flavor}\$" $name]} continue
+        if {[get_property $candidate dont_use]} continue
+        set candidate_strength [drive_strength $name]
+        if {$candidate_strength > $strength && $candidate_strength < $best_strength} {
+            set best $name
+            set best_strength $candidate_strength
+        }
+    }
+    return $best
+}
+
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc strengthen_slew_drivers {{rounds 3}} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set drivers [dict create]
+        foreach name [slew_violators] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set count 0
+        foreach name [dict keys $drivers] {
+            set inst [sta::sta_to_db_inst [get_cells $name]]
+            if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+            set stronger [stronger_cell [[$inst getMaster] getName]]
+            if {$stronger eq ""} continue
+            replace_cell [get_cells $name] $stronger
+            incr count
+        }
+        utl::info FLW 86 "Slew round $round: [dict size $drivers] drivers, $count made stronger, [sta::max_slew_violation_count] pins over after."
+        if {$count == 0 || [sta::max_slew_violation_count] == 0} break
+    }
+}
+
+proc repair_setup_by_sizing {} {
+    set slvt [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use $slvt
+    repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,vt_swap"
+    if {[sta::worst_slack_cmd max] < 0} {
+        unset_dont_use $slvt
+        set_dont_use [get_lib_cells $::placement_dont_use]
+        repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,vt_swap"
+    }
+}
+
 # Worst slacks, in ps, with scan_en held at 0 as in mode func
 proc eco_slacks {} {
     set_case_analysis 0 [get_ports scan_en]
@@ -159,9 +292,13 @@ set slacks_before [eco_slacks]
 set slew_before   [sta::max_slew_violation_count]
 set before [cell_snapshot]
 
+# The routed nets already hold most of each layer, and with the main
+# route's adjustments the rerouted nets detoured (one ingress net from 60 to
+# 176 um, -68 to -198 ps), so the ECO's global route takes every layer's full
+# capacity
 set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
 foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+    set_global_routing_layer_adjustment $layer 0
 }
 global_route -start_incremental
 
@@ -195,7 +332,23 @@ check_overflow eco_congestion.rpt
 global_connect
 
 set start [clock seconds]
-detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
+# The router can stop on a pin that lost its access point beside a new
+# cell (DRT-1231), on a net that was not touched. The wires of every net
+# around such pins are taken off and the route run again.
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1} message]} {
+        break
+    }
+    set pins [pins_without_access]
+    set new_pins [lmap pin $pins { expr {$pin in $cleared ? [continue] : $pin} }]
+    if {$attempt >= 3 || ![llength $new_pins]} {
+        utl::error FLW 88 "Detailed route stopped ($message) after $attempt attempts."
+    }
+    set count [clear_around_pins $new_pins 2.0]
+    lappend cleared {*}$new_pins
+    utl::warn FLW 89 "Detailed route stopped on [llength $new_pins] pins without access; wires of $count nets around them removed, attempt [expr {$attempt + 1}]."
+}
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
 set channel [open $out_dir/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
