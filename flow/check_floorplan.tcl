@@ -239,9 +239,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # until the head
     set net [$port getNet]
     if {$scan_lockup} {
-        set latch ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set latch [$term getInst] }
+        # The port buffer that the ECO stage puts after the latch is walked
+        # through
+        while {1} {
+            set latch ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set latch [$term getInst] }
+            }
+            if {$latch eq "" || ![regexp {^(BUF|HB)} [[$latch getMaster] getName]]} break
+            set net [[$latch findITerm A] getNet]
         }
         if {$latch eq "" || ![string match DLL* [[$latch getMaster] getName]]} {
             lappend broken "scan_out\[$chain\] not behind a lockup latch"

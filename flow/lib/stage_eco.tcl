@@ -319,6 +319,19 @@ set slew_edited   [sta::max_slew_violation_count]
 set changed [changed_cells $before]
 set removed [removed_cells $before]
 utl::info FLW 82 "[llength $changed] cells new or changed, $removed removed."
+
+# A level with no edits keeps its routed database as it is
+if {![llength $changed] && !$removed} {
+    check_flow_guards
+    save_stage eco
+    set channel [open $out_dir/eco_summary.rpt w]
+    puts $channel "level              $level"
+    puts $channel "cells_new_changed  0 (routed database kept)"
+    puts $channel "setup_hold         $slacks_before (routed parasitics)"
+    close $channel
+    exec cat $out_dir/eco_summary.rpt >@ stdout
+    exit
+}
 place_changed_cells $changed
 set touched [touched_nets $changed]
 foreach net $touched {
