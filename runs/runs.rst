@@ -62,6 +62,13 @@ views are estimates.
    route-2feb604    cck_top      detail rt.  -0.3      -0.3      -2.2   0         0       82.7%
    signoff-2feb604  cck_top      sign-off    -0.3      -0.3      +1.4   n/a       0       82.7%
    flat-2feb604     all          flat STA    -66.5     -5,341    -1.9   n/a       n/a     n/a
+   eco-20b645b      cck_ingress  ECO         -222.4    n/a       +8.7   n/a       0       n/a
+   eco-sizing       cck_ingress  ECO         -198.3    -10,275   +9.5   n/a       0       45.5%
+   eco-1ba798b      cck_ingress  ECO         -58.1     -3,294    +9.5   n/a       0       45.5%
+   eco-bank-1..3    cck_bank     ECO         n/a       n/a       n/a    n/a       stopped n/a
+   signoff-1ba798b  cck_ingress  sign-off    -58.1     -3,294    +8.5   n/a       0       45.5%
+   signoff-fff24d4  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0       57.7%
+   eco-fff24d4      cck_top      ECO         +7.9      0.0       +9.2   n/a       0       82.7%
    ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
 
 Runs from cts-94b581c on give hold at FF after extraction where routed, and
@@ -92,6 +99,12 @@ signoff-check-2feb604 is the top's ir, power and levels checks alone, run
 after the ingress's recorded run, because the top's whole run read no
 ingress run while that one emptied its folder.
 
+The eco runs are the ECO stage on route-2feb604 (fourth-pass.rst): hold is
+the worst of SS, TT and FF after a new extraction, and the DRC column is the
+router's count. eco-sizing ran the stage of 20b645b with the edits that keep
+the wires; the three bank runs stopped in detailed routing (DRT-1231), and
+the bank's sign-off signoff-fff24d4 is on its routed database as kept.
+
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
 and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts
 the five partitions as macros. Its slack
@@ -108,3 +121,4 @@ from partitions without clock trees (section 3 of the placement record).
 * First full pass, clock trees to GDS and sign-off: first-pass.rst
 * Top clock tree, wider ingress, top GDS: second-pass.rst
 * Closure pass on the misses of sign-off: third-pass.rst
+* ECO stage on the routed databases: fourth-pass.rst

@@ -21,15 +21,32 @@ cck_ingress,bench_events_per_kcycle,8000
 cck_ingress,bench_latency_cycles,13
 cck_ingress,bench_traffic_end_ns,3084
 cck_ingress,bench_traffic_start_ns,84
-cck_ingress,cell_area_um2,6191.18
+cck_ingress,cell_area_um2,6199.75
 cck_ingress,core_area_um2,19979.5
 cck_ingress,die_area_um2,20348
 cck_ingress,excepted_endpoints,0
 cck_ingress,exceptions,2
-cck_ingress,hold_slack_ns,0.006108
+cck_ingress,hold_slack_ns,0.00847
 cck_ingress,period_ns,1
-cck_ingress,power_mw,34.9048
-cck_ingress,setup_slack_ns,-0.068105
+cck_ingress,power_mw,34.9336
+cck_ingress,setup_slack_ns,-0.058069
 cck_ingress,synth_cells,32705
 cck_ingress,timed_endpoints,30348
-cck_ingress,wire_length_um,593307
+cck_ingress,wire_length_um,593587
+cck_top,bench_cycles,3116
+cck_top,bench_events_per_kcycle,8000
+cck_top,bench_latency_cycles,13
+cck_top,bench_traffic_end_ns,3084
+cck_top,bench_traffic_start_ns,84
+cck_top,cell_area_um2,1538.98
+cck_top,core_area_um2,69988.5
+cck_top,die_area_um2,70905.8
+cck_top,excepted_endpoints,0
+cck_top,exceptions,2
+cck_top,hold_slack_ns,0.009221
+cck_top,period_ns,1
+cck_top,power_mw,151.675
+cck_top,setup_slack_ns,0.00793
+cck_top,synth_cells,4917
+cck_top,timed_endpoints,13254
+cck_top,wire_length_um,175778

@@ -21,21 +21,21 @@ models in [doc/models.rst](doc/models.rst). Runs are recorded in
 The design is **not signed off**. Every level has a routed database with no
 router violations, a GDS and a sign-off run in both modes at every corner,
 and flat timing has run at SS and FF; every miss stands in
-`signoff/pending`. This pass (runs/third-pass.rst) put a buffer at every
-port, repaired hold at SS, TT and FF and slew to 80% of the limit, built the
-clock tree of LVT buffers with its wide leaves split, moved the chain-end
-lockup latches to the scan_out pins, drew the memories' abstracts to the M4
-rules and designed the top's supply grid from its current. The bank and the
-ingress are SIGNOFF OPEN. The bank misses only its port skew (57.1 ps
-against 50) and buffers at its eight scan_out ports. The ingress misses
-setup by 68.1 ps in its seen table, slew on 19 pins and the same scan_out
-buffers. It stays 99.8 um wide: three layouts of the planned 78.6 um strip
-failed at global route, so the die misses its area goal. The top misses
-setup by 0.3 ps on one scan hop and slew on 17 pins; its hold, port
-buffers, IR drop and macro views now pass. No ECO stage on a routed
-database is in the flow: the one tried re-routed the whole bank, and a
-version that held the untouched nets crashed the router (runs/third-pass.rst,
-section 10). The RTL is frozen at commit fa4693e (specification, section 19).
+`signoff/pending`. This pass (runs/fourth-pass.rst) added a scripted ECO
+stage on the routed database (flow/lib/stage_eco.tcl with the edits of each
+level in flow/LEVEL/eco.tcl), which keeps the routed wires and routes only
+what its edits touch. On the ingress it buffered the eight scan_out ports,
+mended all 19 slew misses and took setup from -68.1 to -58.1 ps. The bank's
+edits (scan_out buffers and a new clock driver for its late port
+registers) stopped the router three times on flop pins without an access
+point, so the bank stays as routed, open on its port skew and its scan_out
+buffers. On the top the stage closed setup (+7.9 ps) and took slew from 17
+pins to 4, with hold passing at every corner. Flat timing now meets hold and
+every scan hop, and misses setup inside the ingress and most port budgets. The ingress stays 99.8 um wide: three layouts of the planned
+78.6 um strip failed at global route, so the die misses its area goal. The
+RTL is frozen at commit fa4693e (specification, section 19); its
+simulation-only assertions have since been qualified by reset, with the
+synthesized netlists unchanged.
 
 | Item | State |
 |---|---|
@@ -43,15 +43,17 @@ section 10). The RTL is frozen at commit fa4693e (specification, section 19).
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | bank 29 of 30 and 20 of 20 (test=epochs), top 28 of 30 and 20 of 20, coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN, recorded: 0 router violations; setup +10.3 ps, hold +7.6 ps at FF; open on port skew and 8 scan_out port buffers (signoff/pending) |
-| Ingress: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN, recorded: 99.8 um wide, 0 router violations; setup -68.1 ps on 343 endpoints, slew on 19 pins at SS, 8 scan_out port buffers (signoff/pending) |
-| Top: routing, GDS, hand-off views | closed to GDS: 0 router violations; flow setup -0.3 ps at SS, hold -0.6 ps at FF after fill |
-| Top: sign-off | SIGNOFF FAIL in its run (signoff-2feb604), which still listed rows that it closed: open on setup -0.3 ps on one scan hop from bank 0, slew on 17 pins, die area, the partitions' state and its record; hold +1.4 ps at FF, port buffers, macros, M4 DRC and IR drop pass (signoff/pending) |
-| Flat timing at SS and FF, skew across the hierarchy | run: worst setup -66.5 ps (inside the ingress), worst hold -1.9 ps (west inputs into the ingress), skew 90.5 and 69.7 ps; scan hops from the ingress to bank 3 +42.6 ps or more, from bank 0 to the top -5.8 ps; port budgets missed by most groups (signoff/pending) |
+| Bank: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN, recorded (signoff-fff24d4): 0 router violations; setup +10.3 ps, hold +7.6 ps at FF; open on port skew and 8 scan_out port buffers, whose ECO stopped in the router (signoff/pending) |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | recorded (signoff-1ba798b), open only on setup: 99.8 um wide, 0 router violations; setup -58.1 ps on 197 endpoints in the seen table; slew, port buffers and hold (+8.5 ps at FF) pass (signoff/pending) |
+| Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +7.9 ps at SS, hold +9.2 ps at FF after the ECO stage (eco-fff24d4) |
+| Top: sign-off | recorded (signoff-fff24d4), SIGNOFF FAIL only on two pending rows that it closed (setup and record), since taken out: setup +7.9 ps and hold +9.2 ps pass; open on slew (4 pins at SS, 17 before), die area and the partitions' state (signoff/pending) |
+| Flat timing at SS and FF, skew across the hierarchy | run (flat-fff24d4): worst setup -53.7 ps (inside the ingress), worst hold +6.6 ps, every scan hop met, skew 90.5 and 69.7 ps; port budgets missed by most groups (signoff/pending) |
 | Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
-| Final floorplan and scan checks of the routed levels | pass at every level (20, 20 and 19 checks) |
+| Final floorplan and scan checks of the routed levels | pass at every level (20, 20 and 19 checks, on the databases of this pass) |
 | make signoff from a clean checkout | run once at 26069d5 (runs/first-pass.rst, section 7); the runs of this pass were made stage by stage |
+| Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest, doc/integration.rst |
+| Release 1.0 | not made: the design is not closed, and make signoff has not run from a clean checkout on this flow |
 
 ## Targets and measured results
 
@@ -62,23 +64,23 @@ the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | bank routed: sign-off setup +10.3 ps at SS, hold +7.6 ps at FF | signoff-2feb604 (bank) |
-| | | ingress routed: sign-off setup -68.1 ps at SS, hold passes at every corner | signoff-2feb604 (ingress) |
-| | | top routed: sign-off setup -0.3 ps at SS, hold passes at every corner; flat: -66.5 ps at SS, -1.9 ps at FF | signoff-2feb604 (top), flat-2feb604 |
-| Latency | fixed, at most 15 cycles | 13 cycles; gate-level runs of the bank's netlists pass | signoff bench at 517155c; signoff gatesim, bank, 8761e33 |
+| Clock | 1.0 GHz at SS | bank routed: sign-off setup +10.3 ps at SS, hold +7.6 ps at FF | signoff-fff24d4 (bank) |
+| | | ingress after the ECO stage: sign-off setup -58.1 ps at SS, hold +8.5 ps at FF | signoff-1ba798b (ingress) |
+| | | top after the ECO stage: sign-off setup +7.9 ps at SS, hold +9.2 ps at FF; flat: -53.7 ps at SS, +6.6 ps at FF | signoff-fff24d4 (top), flat-fff24d4 |
+| Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | signoff bench at 517155c; make gate-bench at fff24d4 |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | signoff bench, commit 517155c |
 | Cells, bank | 20,000 estimate | 24,032 routed (20,149 synthesized) | route-2feb604 |
-| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,449 routed (32,705 synthesized) | route-2feb604 |
-| Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,260 routed (4,917 synthesized) | route-2feb604 |
+| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,480 after the ECO stage (32,705 synthesized) | eco-1ba798b |
+| Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,598 after the ECO stage (4,917 synthesized) | eco-fff24d4 |
 | Utilization | banks 52%, ingress 54% at start | bank 57.7% routed; ingress 45.4% routed at 99.8 um (54% at 78.6 um did not route, runs/third-pass.rst section 1) | route-2feb604 |
 | Top outline | about 1.5 to 1, channels at most 10 um; die at most 66,500 um2 | 334.5 x 212.0 um (1.58), 70,906 um2, 8.064 um channels; the area goal is missed (signoff/pending) | floorplan, commit 2feb604 |
 | SLVT share | at most 25% | bank 0.0%, ingress 0.1%, top own logic 0.6% routed | route-2feb604 |
 | Scan | eight chains per partition | eight per level; flush of placed and routed netlists passes, the assembled top included | check-floorplan, scan-flush, scan-flush-final at 2feb604 |
-| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 90.5 ps at SS, 69.7 ps at FF; bank alone 84.6 ps, ingress alone 43.8 ps (sign-off clock_skew) | flat-2feb604, signoff-2feb604 |
-| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.523% (3.7 mV); top 0.683% VDD, 0.640% VSS (4.8 mV) | signoff-2feb604, signoff-check-2feb604 |
-| Power | about 150 to 175 mW for the checker (estimate) | checker 151.6 mW on the workload; bank 28.4 mW, ingress 34.9 mW (estimates: typical-only macro views) | signoff-check-2feb604 (checker), signoff-2feb604 |
+| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 90.5 ps at SS, 69.7 ps at FF; bank alone 84.6 ps, ingress alone 43.5 ps (sign-off clock_skew) | flat-fff24d4, signoff-fff24d4, signoff-1ba798b |
+| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.523% (3.7 mV); top 0.683% (4.8 mV) | signoff-fff24d4, signoff-1ba798b |
+| Power | about 150 to 175 mW for the checker (estimate) | checker 151.7 mW on the workload; bank 28.4 mW, ingress 34.9 mW (estimates: typical-only macro views) | signoff-fff24d4, signoff-1ba798b |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301 |
-| Flat timing at SS and FF | boundary paths within budget | run; worst setup -66.5 ps inside the ingress, scan hops from -5.8 ps (bank 0 to the top) up; most port groups use more than their budget (a bank's in_* 237 to 358 ps against 91) | flat-2feb604 |
+| Flat timing at SS and FF | boundary paths within budget | run; worst setup -53.7 ps inside the ingress, every scan hop met; most port groups use more than their budget (a bank's in_* 237 to 358 ps against 91) | flat-fff24d4 |
 
 ## Building and testing
 
@@ -98,8 +100,10 @@ so CI leaves it out and `make signoff` covers the top.
 | `make bench` | the testbench's runs in Verilator (`make bench-64` at BANK_LINES = 64) |
 | `make model` | the two Murphi models (needs `rumur`, outside CI) |
 | `make LEVEL-place` | synthesis, floorplan and placement of a level (also `-synth`, `-floorplan`) |
-| `make LEVEL-cts`, `-route`, `-final` | clock tree, routing, and GDS with netlist and parasitics |
-| `make LEVEL-handoff-views`, `handoff-LEVEL` | hand-off LEF and Liberty per corner (one session a corner), and the hand-off folder build/handoff/LEVEL (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make LEVEL-cts`, `-route`, `-eco`, `-final` | clock tree, routing, the ECO stage on the routed database (the level's edits in flow/LEVEL/eco.tcl, only the touched nets routed again), and GDS with netlist and parasitics |
+| `make LEVEL-handoff-views` | hand-off LEF and Liberty per corner, one session a corner, written without input drivers |
+| `make handoff`, `handoff-selftest` | the hand-off folder (below); each view is checked against the database it came from and the top's GDS for empty or undefined cells. Its bad input is a GDS with an empty and an undefined cell |
+| `make pin-assignment`, `pin-assignment-selftest` | pin tables of every level from the routed databases, checked for edges, the four R0 bank instances of one abstract, and pins that face each other on one track. Its bad inputs mirror a bank, add a second bank abstract and move pins |
 | `make signoff-LEVEL` | `signoff run` on a routed level into build/signoff/LEVEL |
 | `make flat-timing`, `flat-timing-selftest` | timing across both levels at SS and FF from the sign-off runs' netlists and parasitics, with each scan hop split into cells and wires; its bad input slows the ingress's reset net past its budget |
 | `make check-floorplan`, `check-final` | placed or routed design against the floorplan, utilization, SLVT share, pin sides and scan targets |
@@ -108,6 +112,24 @@ so CI leaves it out and `make signoff` covers the top.
 | `make gate-bench`, `gate-bench-selftest` | the bench's workload and reset runs in Verilator on the routed netlists of the assembled top, which must give BENCH PASS and a latency of 13 cycles. Its bad input holds one verdict bit back a cycle |
 | `make power-sources` | the top's supply source points against scripts/power_sources.py |
 | `make pictures` | layout pictures for runs/ |
+
+### Hand-off folder
+
+`make handoff` fills build/handoff/ with one folder for each of cck_top,
+cck_ingress and cck_bank, and MANIFEST.tsv, which gives every file's size
+and SHA-256, the commit it was built from and any working-tree change.
+
+| File | Contents |
+|---|---|
+| LEVEL.gds | layout; the top's holds the partitions' own GDS |
+| LEVEL.lef | abstract, with obstructions on routing and cut layers |
+| LEVEL_SS.lib, _TT.lib, _FF.lib | timing model of each corner |
+| LEVEL.v, LEVEL.spef | routed netlist and its parasitics (one rule set serves every corner) |
+| LEVEL.func.sdc, LEVEL.shift.sdc | constraints of the two modes |
+| LEVEL.pins.csv | pin table: bus, direction, layer, edge, position and box |
+| flat_timing_SS.rpt, flat_timing_FF.rpt | in cck_top: timing across both levels, with the boundary table |
+
+The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 Tools used from the machine: `signoff` (the project's sign-off; only SIGNOFF
 PASS is signed off, and what it has not passed is listed in
