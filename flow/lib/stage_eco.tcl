@@ -82,12 +82,32 @@ proc touched_nets {changed} {
 }
 
 # Pins that the detailed router found without an access point (DRT-1231),
-# from the stage's log
-proc pins_without_access {} {
-    set channel [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
+# from its error message and the stage's log (which the router may not yet
+# have flushed)
+proc pins_without_access {message} {
+    set text $message
+    if {[info exists ::env(ECO_LOG)] && [file readable $::env(ECO_LOG)]} {
+        set channel [open $::env(ECO_LOG)]
+        append text \n [read $channel]
+        close $channel
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
     return [lsort -unique [lmap {match pin} $pins { set pin }]]
+}
+
+# Wires of every signal and clock net, so that the router lays them all
+# again inside the guides of the routed database and the ECO's global route
+proc clear_all_wires {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
 }
 
 # Wires of every net on the instances within reach of a pin's instance
@@ -348,19 +368,27 @@ set start [clock seconds]
 # The router can stop on a pin that lost its access point beside a new
 # cell (DRT-1231), on a net that was not touched. The wires of every net
 # around such pins are taken off and the route run again.
+# If the pins can't be read, or the second attempt stops too, every wire is
+# taken off and the router lays the whole level again on its guides (a
+# whole detailed route, about as long as the route stage's).
 set cleared {}
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1} message]} {
         break
     }
-    set pins [pins_without_access]
-    set new_pins [lmap pin $pins { expr {$pin in $cleared ? [continue] : $pin} }]
-    if {$attempt >= 3 || ![llength $new_pins]} {
+    if {$attempt >= 3} {
         utl::error FLW 88 "Detailed route stopped ($message) after $attempt attempts."
     }
-    set count [clear_around_pins $new_pins 2.0]
-    lappend cleared {*}$new_pins
-    utl::warn FLW 89 "Detailed route stopped on [llength $new_pins] pins without access; wires of $count nets around them removed, attempt [expr {$attempt + 1}]."
+    set pins [pins_without_access $message]
+    set new_pins [lmap pin $pins { expr {$pin in $cleared ? [continue] : $pin} }]
+    if {$attempt == 1 && [llength $new_pins]} {
+        set count [clear_around_pins $new_pins 2.0]
+        lappend cleared {*}$new_pins
+        utl::warn FLW 89 "Detailed route stopped on [llength $new_pins] pins without access; wires of $count nets around them removed, attempt [expr {$attempt + 1}]."
+    } else {
+        set count [clear_all_wires]
+        utl::warn FLW 91 "Detailed route stopped ($message); wires of all $count nets removed, attempt [expr {$attempt + 1}] routes the whole level on its guides."
+    }
 }
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
 set channel [open $out_dir/eco_drc.rpt]
