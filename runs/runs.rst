@@ -69,6 +69,10 @@ views are estimates.
    signoff-1ba798b  cck_ingress  sign-off    -58.1     -3,294    +8.5   n/a       0       45.5%
    signoff-fff24d4  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0       57.7%
    eco-fff24d4      cck_top      ECO         +7.9      0.0       +9.2   n/a       0       82.7%
+   release-68b9abc  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0       57.7%
+   release-68b9abc  cck_ingress  sign-off    -58.1     -3,294    +8.5   n/a       0       45.5%
+   release-68b9abc  cck_top      sign-off    +7.9      0.0       +9.2   n/a       0       82.7%
+   release-68b9abc  all          flat STA    -53.7     -2,896    +6.6   n/a       n/a     n/a
    ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
 
 Runs from cts-94b581c on give hold at FF after extraction where routed, and
@@ -105,6 +109,11 @@ router's count. eco-sizing ran the stage of 20b645b with the edits that keep
 the wires; the three bank runs stopped in detailed routing (DRT-1231), and
 the bank's sign-off signoff-fff24d4 is on its routed database as kept.
 
+The release-68b9abc runs are the sign-off runs and flat timing of make
+signoff in a clean clone of commit 68b9abc (release-1.0.rst), which built
+every level again from synthesis and gave the figures of the runs above to
+the tenth of a ps.
+
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
 and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts
 the five partitions as macros. Its slack
@@ -122,3 +131,4 @@ from partitions without clock trees (section 3 of the placement record).
 * Top clock tree, wider ingress, top GDS: second-pass.rst
 * Closure pass on the misses of sign-off: third-pass.rst
 * ECO stage on the routed databases: fourth-pass.rst
+* make signoff from a clean checkout and release 1.0: release-1.0.rst

@@ -18,69 +18,69 @@ models in [doc/models.rst](doc/models.rst). Runs are recorded in
 
 ## Status
 
-The design is **not signed off**. Every level has a routed database with no
-router violations, a GDS and a sign-off run in both modes at every corner,
-and flat timing has run at SS and FF; every miss stands in
-`signoff/pending`. This pass (runs/fourth-pass.rst) added a scripted ECO
-stage on the routed database (flow/lib/stage_eco.tcl with the edits of each
-level in flow/LEVEL/eco.tcl), which keeps the routed wires and routes only
-what its edits touch. On the ingress it buffered the eight scan_out ports,
-mended all 19 slew misses and took setup from -68.1 to -58.1 ps. The bank's
-edits (scan_out buffers and a new clock driver for its late port
-registers) stopped the router three times on flop pins without an access
-point, so the bank stays as routed, open on its port skew and its scan_out
-buffers. On the top the stage closed setup (+7.9 ps) and took slew from 17
-pins to 4, with hold passing at every corner. Flat timing now meets hold and
-every scan hop, and misses setup inside the ingress and most port budgets. The ingress stays 99.8 um wide: three layouts of the planned
-78.6 um strip failed at global route, so the die misses its area goal. The
-RTL is frozen at commit fa4693e (specification, section 19); its
-simulation-only assertions have since been qualified by reset, with the
-synthesized netlists unchanged.
+Release 1.0 (tag v1.0) is **not signed off**. It is the design as built by
+one run of `make signoff` from a clean checkout of commit 68b9abc, which
+rebuilt every level to GDS, ran `signoff run` at every level and the
+project's own checks, and reproduced every figure of the earlier
+stage-by-stage runs (runs/release-1.0.rst). Each level ends its sign-off
+run SIGNOFF OPEN, every failure on a row of `signoff/pending`, and
+`signoff run --release`, which takes no open item, ends SIGNOFF FAIL on
+those same items. What stays open: the ingress misses setup by 58.1 ps in
+its seen table, and its strip is 99.8 um wide rather than 78.6, so the die
+misses its area goal; the bank's late port registers (port skew 57.1 ps)
+and its eight scan_out port buffers; four pins over the slew limit at the
+top; flat timing, which shows the specification's port budgets too tight
+for the levels as built; and pins that face each other across the top's
+margins and channels but not on one track. The RTL is frozen at commit
+fa4693e (specification, section 19); its simulation-only assertions have
+since been qualified by reset, with the synthesized netlists unchanged.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table, protocol models | closed |
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
-| Mutants and coverage | bank 29 of 30 and 20 of 20 (test=epochs), top 28 of 30 and 20 of 20, coverage 100% |
+| Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN, recorded (signoff-fff24d4): 0 router violations; setup +10.3 ps, hold +7.6 ps at FF; open on port skew and 8 scan_out port buffers, whose ECO stopped in the router (signoff/pending) |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | recorded (signoff-1ba798b), open only on setup: 99.8 um wide, 0 router violations; setup -58.1 ps on 197 endpoints in the seen table; slew, port buffers and hold (+8.5 ps at FF) pass (signoff/pending) |
-| Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +7.9 ps at SS, hold +9.2 ps at FF after the ECO stage (eco-fff24d4) |
-| Top: sign-off | recorded (signoff-fff24d4), SIGNOFF FAIL only on two pending rows that it closed (setup and record), since taken out: setup +7.9 ps and hold +9.2 ps pass; open on slew (4 pins at SS, 17 before), die area and the partitions' state (signoff/pending) |
-| Flat timing at SS and FF, skew across the hierarchy | run (flat-fff24d4): worst setup -53.7 ps (inside the ingress), worst hold +6.6 ps, every scan hop met, skew 90.5 and 69.7 ps; port budgets missed by most groups (signoff/pending) |
+| Bank: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN (release-68b9abc, as signoff-fff24d4): 0 router violations; setup +10.3 ps, hold +7.6 ps at FF; open on port skew (57.1 ps) and 8 scan_out port buffers (signoff/pending). |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN (release-68b9abc, as signoff-1ba798b), open only on setup: 99.8 um wide, 0 router violations; setup -58.1 ps on 197 endpoints in the seen table; slew, port buffers and hold (+8.5 ps at FF) pass (signoff/pending) |
+| Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +7.9 ps at SS, hold +9.2 ps at FF after the ECO stage (release-68b9abc, as eco-fff24d4) |
+| Top: sign-off | SIGNOFF OPEN (release-68b9abc): setup +7.9 ps and hold +9.2 ps pass; open on slew (4 pins at SS, 17 before the ECO stage), die area and the partitions' state (signoff/pending) |
+| Flat timing at SS and FF, skew across the hierarchy | run (release-68b9abc, as flat-fff24d4): worst setup -53.7 ps (inside the ingress), worst hold +6.6 ps, every scan hop met, skew 90.5 and 69.7 ps; port budgets missed by most groups (signoff/pending) |
 | Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
-| Final floorplan and scan checks of the routed levels | pass at every level (20, 20 and 19 checks, on the databases of this pass) |
-| make signoff from a clean checkout | run once at 26069d5 (runs/first-pass.rst, section 7); the runs of this pass were made stage by stage |
-| Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest, doc/integration.rst |
-| Release 1.0 | not made: the design is not closed, and make signoff has not run from a clean checkout on this flow |
+| Final floorplan and scan checks of the routed levels | pass at every level (release-68b9abc); the routed top with its partitions' netlists flushes every chain |
+| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows (flat timing, pin assignment); every flow figure equals the stage-by-stage runs' |
+| Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest (built from the clean checkout at 68b9abc), doc/integration.rst |
+| Release 1.0 | tagged v1.0 on the commit that records the release run; not signed off: `signoff run --release` ends SIGNOFF FAIL at every level on the open items (runs/release-1.0.rst) |
 
 ## Targets and measured results
 
 Each figure names the run that produced it; run names are in the run table
-(runs/runs.rst). Timing is at SS (setup) and FF (hold) in mode func with
+(runs/runs.rst). release-68b9abc is the one run of make signoff from a clean
+checkout of commit 68b9abc that release 1.0 rests on (runs/release-1.0.rst);
+where an earlier run gave the same figure it is named beside it. Timing is at SS (setup) and FF (hold) in mode func with
 scan, clock gates, 5% OCV and 30 ps setup uncertainty. Figures that rest on
 the memories' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | bank routed: sign-off setup +10.3 ps at SS, hold +7.6 ps at FF | signoff-fff24d4 (bank) |
-| | | ingress after the ECO stage: sign-off setup -58.1 ps at SS, hold +8.5 ps at FF | signoff-1ba798b (ingress) |
-| | | top after the ECO stage: sign-off setup +7.9 ps at SS, hold +9.2 ps at FF; flat: -53.7 ps at SS, +6.6 ps at FF | signoff-fff24d4 (top), flat-fff24d4 |
-| Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | signoff bench at 517155c; make gate-bench at fff24d4 |
-| Throughput | 8 events a cycle | 8000 events a kilocycle | signoff bench, commit 517155c |
-| Cells, bank | 20,000 estimate | 24,032 routed (20,149 synthesized) | route-2feb604 |
-| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,480 after the ECO stage (32,705 synthesized) | eco-1ba798b |
-| Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,598 after the ECO stage (4,917 synthesized) | eco-fff24d4 |
-| Utilization | banks 52%, ingress 54% at start | bank 57.7% routed; ingress 45.4% routed at 99.8 um (54% at 78.6 um did not route, runs/third-pass.rst section 1) | route-2feb604 |
-| Top outline | about 1.5 to 1, channels at most 10 um; die at most 66,500 um2 | 334.5 x 212.0 um (1.58), 70,906 um2, 8.064 um channels; the area goal is missed (signoff/pending) | floorplan, commit 2feb604 |
-| SLVT share | at most 25% | bank 0.0%, ingress 0.1%, top own logic 0.6% routed | route-2feb604 |
-| Scan | eight chains per partition | eight per level; flush of placed and routed netlists passes, the assembled top included | check-floorplan, scan-flush, scan-flush-final at 2feb604 |
-| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 90.5 ps at SS, 69.7 ps at FF; bank alone 84.6 ps, ingress alone 43.5 ps (sign-off clock_skew) | flat-fff24d4, signoff-fff24d4, signoff-1ba798b |
-| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.523% (3.7 mV); top 0.683% (4.8 mV) | signoff-fff24d4, signoff-1ba798b |
-| Power | about 150 to 175 mW for the checker (estimate) | checker 151.7 mW on the workload; bank 28.4 mW, ingress 34.9 mW (estimates: typical-only macro views) | signoff-fff24d4, signoff-1ba798b |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301 |
-| Flat timing at SS and FF | boundary paths within budget | run; worst setup -53.7 ps inside the ingress, every scan hop met; most port groups use more than their budget (a bank's in_* 237 to 358 ps against 91) | flat-fff24d4 |
+| Clock | 1.0 GHz at SS | bank routed: sign-off setup +10.3 ps at SS, hold +7.6 ps at FF | release-68b9abc (as signoff-fff24d4) |
+| | | ingress after the ECO stage: sign-off setup -58.1 ps at SS, hold +8.5 ps at FF | release-68b9abc (as signoff-1ba798b) |
+| | | top after the ECO stage: sign-off setup +7.9 ps at SS, hold +9.2 ps at FF; flat: -53.7 ps at SS, +6.6 ps at FF | release-68b9abc (as signoff-fff24d4, flat-fff24d4) |
+| Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | release-68b9abc: signoff bench at every level and make gate-bench |
+| Throughput | 8 events a cycle | 8000 events a kilocycle | release-68b9abc: signoff bench |
+| Cells, bank | 20,000 estimate | 24,032 routed (20,149 synthesized) | release-68b9abc (as route-2feb604) |
+| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,480 after the ECO stage (32,705 synthesized) | release-68b9abc (as eco-1ba798b) |
+| Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,598 after the ECO stage (4,917 synthesized) | release-68b9abc (as eco-fff24d4) |
+| Utilization | banks 52%, ingress 54% at start | bank 57.7% routed; ingress 45.4% routed and 45.5% after the ECO stage, at 99.8 um (54% at 78.6 um did not route, runs/third-pass.rst section 1) | route-2feb604; release-68b9abc |
+| Top outline | about 1.5 to 1, channels at most 10 um; die at most 66,500 um2 | 334.5 x 212.0 um (1.58), 70,906 um2, 8.064 um channels; the area goal is missed (signoff/pending) | floorplan, commit 2feb604; release-68b9abc |
+| SLVT share | at most 25% | bank 0.0%, ingress 0.1%, top own logic 0.6% routed | release-68b9abc (check-final) |
+| Scan | eight chains per partition | eight per level; flush of placed and routed netlists passes, the assembled top included | check-floorplan, scan-flush at 2feb604; scan-flush-final in release-68b9abc |
+| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 90.5 ps at SS, 69.7 ps at FF; bank alone 84.6 ps, ingress alone 43.5 ps (sign-off clock_skew) | release-68b9abc (as flat-fff24d4, signoff-fff24d4, signoff-1ba798b) |
+| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.523% (3.7 mV); top 0.683% (4.8 mV) | release-68b9abc (as signoff-fff24d4, signoff-1ba798b) |
+| Power | about 150 to 175 mW for the checker (estimate) | checker 151.7 mW on the workload; bank 28.4 mW, ingress 34.9 mW (estimates: typical-only macro views) | release-68b9abc (as signoff-fff24d4, signoff-1ba798b) |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301; passes in release-68b9abc |
+| Flat timing at SS and FF | boundary paths within budget | run; worst setup -53.7 ps inside the ingress, every scan hop met; most port groups use more than their budget (a bank's in_* 237 to 358 ps against 91) | release-68b9abc (as flat-fff24d4) |
 
 ## Building and testing
 
