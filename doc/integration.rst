@@ -440,25 +440,32 @@ every macro clock pin is gated by its access (specification, section 17).
 9 Open items
 ============
 
-The design is not signed off. The items still open are listed below from
-the pending list of the sign-off configuration and the project status, with
-the runs that found them.
+The design is not signed off. The items still open at release 1.0 are
+listed below from the pending list of the sign-off configuration and the
+project status, with the runs that found them; release-68b9abc, the make
+signoff run from a clean checkout of the release (runs/release-1.0.rst),
+gave the same figures. Two have since been closed by ECO runs on copies
+of the release's databases, checked by the sign-off command's electrical,
+slack and clock groups alone (runs/fifth-pass.rst), and are marked so.
 
 .. table:: Open items
 
    =========  ==============================================================  =================
    Level      Item                                                            Run
    =========  ==============================================================  =================
-   bank       port register skew 57.1 ps against 50                           signoff-fff24d4
-   bank       8 scan_out ports meet the chain-end latch with no buffer        signoff-fff24d4
-   ingress    setup -58.1 ps at SS on 197 endpoints in the seen table         signoff-1ba798b
-   top        slew over 320 ps on 4 pins at SS, in both modes                 signoff-fff24d4
-   top        die 70,906 um2 against 66,500 (ingress 99.8 um wide, not 78.6)  signoff-fff24d4
-   top        the partitions are not signed off                               signoff-fff24d4
-   checker    flat setup -53.7 ps at SS, inside the ingress                   flat-fff24d4
-   checker    most partition port groups use more than their budgets, and     flat-fff24d4
+   bank       port register skew 57.1 ps against 50 (52.4 ps after the ECO    release-68b9abc,
+              stage routes the whole bank again; the lockup latches are       eco-bank-4
+              left)
+   bank       8 scan_out ports meet the chain-end latch with no buffer        release-68b9abc;
+              (closed since by the ECO stage)                                 closed: eco-bank-4
+   ingress    setup -58.1 ps at SS on 197 endpoints in the seen table         release-68b9abc
+   top        slew over 320 ps on 4 pins at SS, in both modes (closed since   release-68b9abc;
+              by buffers halfway on the top's own rows)                       closed: eco-top-slew-2
+   top        die 70,906 um2 against 66,500 (ingress 99.8 um wide, not 78.6)  release-68b9abc
+   top        the partitions are not signed off                               release-68b9abc
+   checker    flat setup -53.7 ps at SS, inside the ingress                   release-68b9abc
+   checker    most partition port groups use more than their budgets, and     release-68b9abc
               nine miss their hold budgets by up to 27.8 ps at FF
-   checker    pins facing each other across the top's margins and channels    pin-assignment
+   checker    pins facing each other across the top's margins and channels    release-68b9abc
               are not all on one track (1,358 of 2,116 pairs off)
-   checker    make signoff not run from a clean checkout since 26069d5        --
    =========  ==============================================================  =================

@@ -15,65 +15,68 @@ views are estimates.
 
 .. table:: Runs
 
-   ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
-   Run              Level        Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Utilization
-   ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
-   synth-first      all          synthesis   n/a       n/a       n/a    n/a       n/a     n/a
-   sizing           cck_bank     synthesis   n/a       n/a       n/a    n/a       n/a     n/a
-   place-first      cck_ingress  placement   -182      n/a       n/a    n/a       n/a     n/a
-   place-first      cck_top      placement   -121.0    -773.9    n/a    n/a       n/a     82.2%
-   place-fa4693e    cck_bank     placement   +105.6    0.0       n/a    n/a       n/a     52.0%
-   place-fa4693e    cck_ingress  placement   +7.6      0.0       n/a    n/a       n/a     53.3%
-   place-fa4693e    cck_top      placement   +61.6     0.0       n/a    n/a       n/a     81.7%
-   mutants-first    cck_top      function    n/a       n/a       n/a    n/a       n/a     n/a
-   mutants-56ef301  cck_top      function    n/a       n/a       n/a    n/a       n/a     n/a
-   route-first      cck_bank     global rt.  +0.2      0.0       +8.2   0         n/a     56.9%
-   route-first      cck_bank     detail rt.  n/a       n/a       n/a    0         1,429   56.9%
-   cts-94b581c      cck_bank     clock tree  +6.5      0.0       +4.0   n/a       n/a     57.1%
-   route-1922d63    cck_bank     global rt.  +3.5      0.0       +9.1   0         n/a     57.3%
-   route-1922d63    cck_bank     detail rt.  +18.1     0.0       +3.6   0         0       57.3%
-   signoff-1922d63  cck_bank     sign-off    +16.8     0.0       -1.5   n/a       72      57.3%
-   route-26069d5    cck_ingress  global rt.  -38.8     -1,000    -1.8   35,713    n/a     n/a
-   route-26069d5    cck_ingress  detail rt.  -124.7    -47,112   -3.1   35,713    35,410  57.7%
-   signoff-26069d5  cck_ingress  sign-off    -124.7    -47,110   -3.1   n/a       1,963   57.7%
-   cts-26069d5      cck_top      clock tree  -261.8    -1,433    -20.3  n/a       n/a     n/a
-   cts-ae5ded3      cck_top      clock tree  -51.4     -53.2     +9.9   n/a       n/a     82.0%
-   route-ae5ded3    cck_top      global rt.  n/a       n/a       n/a    3,957     n/a     82.0%
-   route-b8d7a10    cck_ingress  global rt.  -164.6    -28,417   +10.0  0         n/a     45.3%
-   route-505d2d7    cck_ingress  global rt.  -46.6     -1,018    +8.9   0         n/a     45.1%
-   signoff-fdf31a5  cck_bank     sign-off    +16.8     0.0       -1.5   n/a       72      57.3%
-   route-505d2d7    cck_ingress  detail rt.  -64.6     -9,941    -4.6   0         0       45.3%
-   signoff-90a0d67  cck_ingress  sign-off    -64.6     -9,941    +0.7   n/a       38      45.3%
-   cts-5ed215f      cck_top      clock tree  -12.4     -22.7     +9.6   n/a       n/a     83.0%
-   route-5ed215f    cck_top      global rt.  -144.2    -1,284    -56.7  0         n/a     83.0%
-   route-c1394ee    cck_top      global rt.  -88.7     -338.8    +9.5   0         n/a     83.1%
-   route-c1394ee    cck_top      detail rt.  -23.6     -60.5     -9.4   0         0       83.1%
-   signoff-c1394ee  cck_top      sign-off    -23.6     -60.6     -8.3   n/a       300     83.1%
-   flat-c1394ee     all          flat STA    -71.7     -9,086    -10.5  n/a       n/a     n/a
-   gr78-e61999a     cck_ingress  global rt.  -125.0    -70,158   -14.9  33,507    n/a     53.9%
-   gr78-region      cck_ingress  global rt.  -117.4    -9,290    -2.3   98,965    n/a     53.9%
-   gr78-m7          cck_ingress  global rt.  -146.0    -15,311   -10.8  0         n/a     53.9%
-   route-2feb604    cck_bank     detail rt.  +10.3     0.0       +7.6   0         0       57.7%
-   signoff-2feb604  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0       57.7%
-   route-2feb604    cck_ingress  global rt.  -55.7     -233.8    +9.5   0         n/a     45.4%
-   route-2feb604    cck_ingress  detail rt.  -68.1     -6,033    +6.1   0         0       45.4%
-   signoff-2feb604  cck_ingress  sign-off    -68.1     -6,033    +6.1   n/a       0       45.4%
-   route-2feb604    cck_top      global rt.  +0.7      0.0       +9.9   0         n/a     82.7%
-   route-2feb604    cck_top      detail rt.  -0.3      -0.3      -2.2   0         0       82.7%
-   signoff-2feb604  cck_top      sign-off    -0.3      -0.3      +1.4   n/a       0       82.7%
-   flat-2feb604     all          flat STA    -66.5     -5,341    -1.9   n/a       n/a     n/a
-   eco-20b645b      cck_ingress  ECO         -222.4    n/a       +8.7   n/a       0       n/a
-   eco-sizing       cck_ingress  ECO         -198.3    -10,275   +9.5   n/a       0       45.5%
-   eco-1ba798b      cck_ingress  ECO         -58.1     -3,294    +9.5   n/a       0       45.5%
-   eco-bank-1..3    cck_bank     ECO         n/a       n/a       n/a    n/a       stopped n/a
-   signoff-1ba798b  cck_ingress  sign-off    -58.1     -3,294    +8.5   n/a       0       45.5%
-   signoff-fff24d4  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0       57.7%
-   eco-fff24d4      cck_top      ECO         +7.9      0.0       +9.2   n/a       0       82.7%
-   release-68b9abc  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0       57.7%
-   release-68b9abc  cck_ingress  sign-off    -58.1     -3,294    +8.5   n/a       0       45.5%
-   release-68b9abc  cck_top      sign-off    +7.9      0.0       +9.2   n/a       0       82.7%
-   release-68b9abc  all          flat STA    -53.7     -2,896    +6.6   n/a       n/a     n/a
-   ===============  ===========  ==========  ========  ========  =====  ========  ======  ===========
+   ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+   Run              Level        Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC      Utilization
+   ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+   synth-first      all          synthesis   n/a       n/a       n/a    n/a       n/a      n/a
+   sizing           cck_bank     synthesis   n/a       n/a       n/a    n/a       n/a      n/a
+   place-first      cck_ingress  placement   -182      n/a       n/a    n/a       n/a      n/a
+   place-first      cck_top      placement   -121.0    -773.9    n/a    n/a       n/a      82.2%
+   place-fa4693e    cck_bank     placement   +105.6    0.0       n/a    n/a       n/a      52.0%
+   place-fa4693e    cck_ingress  placement   +7.6      0.0       n/a    n/a       n/a      53.3%
+   place-fa4693e    cck_top      placement   +61.6     0.0       n/a    n/a       n/a      81.7%
+   mutants-first    cck_top      function    n/a       n/a       n/a    n/a       n/a      n/a
+   mutants-56ef301  cck_top      function    n/a       n/a       n/a    n/a       n/a      n/a
+   route-first      cck_bank     global rt.  +0.2      0.0       +8.2   0         n/a      56.9%
+   route-first      cck_bank     detail rt.  n/a       n/a       n/a    0         1,429    56.9%
+   cts-94b581c      cck_bank     clock tree  +6.5      0.0       +4.0   n/a       n/a      57.1%
+   route-1922d63    cck_bank     global rt.  +3.5      0.0       +9.1   0         n/a      57.3%
+   route-1922d63    cck_bank     detail rt.  +18.1     0.0       +3.6   0         0        57.3%
+   signoff-1922d63  cck_bank     sign-off    +16.8     0.0       -1.5   n/a       72       57.3%
+   route-26069d5    cck_ingress  global rt.  -38.8     -1,000    -1.8   35,713    n/a      n/a
+   route-26069d5    cck_ingress  detail rt.  -124.7    -47,112   -3.1   35,713    35,410   57.7%
+   signoff-26069d5  cck_ingress  sign-off    -124.7    -47,110   -3.1   n/a       1,963    57.7%
+   cts-26069d5      cck_top      clock tree  -261.8    -1,433    -20.3  n/a       n/a      n/a
+   cts-ae5ded3      cck_top      clock tree  -51.4     -53.2     +9.9   n/a       n/a      82.0%
+   route-ae5ded3    cck_top      global rt.  n/a       n/a       n/a    3,957     n/a      82.0%
+   route-b8d7a10    cck_ingress  global rt.  -164.6    -28,417   +10.0  0         n/a      45.3%
+   route-505d2d7    cck_ingress  global rt.  -46.6     -1,018    +8.9   0         n/a      45.1%
+   signoff-fdf31a5  cck_bank     sign-off    +16.8     0.0       -1.5   n/a       72       57.3%
+   route-505d2d7    cck_ingress  detail rt.  -64.6     -9,941    -4.6   0         0        45.3%
+   signoff-90a0d67  cck_ingress  sign-off    -64.6     -9,941    +0.7   n/a       38       45.3%
+   cts-5ed215f      cck_top      clock tree  -12.4     -22.7     +9.6   n/a       n/a      83.0%
+   route-5ed215f    cck_top      global rt.  -144.2    -1,284    -56.7  0         n/a      83.0%
+   route-c1394ee    cck_top      global rt.  -88.7     -338.8    +9.5   0         n/a      83.1%
+   route-c1394ee    cck_top      detail rt.  -23.6     -60.5     -9.4   0         0        83.1%
+   signoff-c1394ee  cck_top      sign-off    -23.6     -60.6     -8.3   n/a       300      83.1%
+   flat-c1394ee     all          flat STA    -71.7     -9,086    -10.5  n/a       n/a      n/a
+   gr78-e61999a     cck_ingress  global rt.  -125.0    -70,158   -14.9  33,507    n/a      53.9%
+   gr78-region      cck_ingress  global rt.  -117.4    -9,290    -2.3   98,965    n/a      53.9%
+   gr78-m7          cck_ingress  global rt.  -146.0    -15,311   -10.8  0         n/a      53.9%
+   route-2feb604    cck_bank     detail rt.  +10.3     0.0       +7.6   0         0        57.7%
+   signoff-2feb604  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0        57.7%
+   route-2feb604    cck_ingress  global rt.  -55.7     -233.8    +9.5   0         n/a      45.4%
+   route-2feb604    cck_ingress  detail rt.  -68.1     -6,033    +6.1   0         0        45.4%
+   signoff-2feb604  cck_ingress  sign-off    -68.1     -6,033    +6.1   n/a       0        45.4%
+   route-2feb604    cck_top      global rt.  +0.7      0.0       +9.9   0         n/a      82.7%
+   route-2feb604    cck_top      detail rt.  -0.3      -0.3      -2.2   0         0        82.7%
+   signoff-2feb604  cck_top      sign-off    -0.3      -0.3      +1.4   n/a       0        82.7%
+   flat-2feb604     all          flat STA    -66.5     -5,341    -1.9   n/a       n/a      n/a
+   eco-20b645b      cck_ingress  ECO         -222.4    n/a       +8.7   n/a       0        n/a
+   eco-sizing       cck_ingress  ECO         -198.3    -10,275   +9.5   n/a       0        45.5%
+   eco-1ba798b      cck_ingress  ECO         -58.1     -3,294    +9.5   n/a       0        45.5%
+   eco-bank-1..3    cck_bank     ECO         n/a       n/a       n/a    n/a       stopped  n/a
+   signoff-1ba798b  cck_ingress  sign-off    -58.1     -3,294    +8.5   n/a       0        45.5%
+   signoff-fff24d4  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0        57.7%
+   eco-fff24d4      cck_top      ECO         +7.9      0.0       +9.2   n/a       0        82.7%
+   release-68b9abc  cck_bank     sign-off    +10.3     0.0       +7.6   n/a       0        57.7%
+   release-68b9abc  cck_ingress  sign-off    -58.1     -3,294    +8.5   n/a       0        45.5%
+   release-68b9abc  cck_top      sign-off    +7.9      0.0       +9.2   n/a       0        82.7%
+   release-68b9abc  all          flat STA    -53.7     -2,896    +6.6   n/a       n/a      n/a
+   eco-bank-4       cck_bank     ECO         +19.0     0.0       +7.3   n/a       0        n/a
+   eco-top-slew-1   cck_top      ECO         +5.8      n/a       +9.3   n/a       0        n/a
+   eco-top-slew-2   cck_top      ECO         +6.5      0.0       +9.5   n/a       0        n/a
+   ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
 
 Runs from cts-94b581c on give hold at FF after extraction where routed, and
 the sign-off run's DRC column counts the deck's markers outside the classes
@@ -112,7 +115,10 @@ the bank's sign-off signoff-fff24d4 is on its routed database as kept.
 The release-68b9abc runs are the sign-off runs and flat timing of make
 signoff in a clean clone of commit 68b9abc (release-1.0.rst), which built
 every level again from synthesis and gave the figures of the runs above to
-the tenth of a ps.
+the tenth of a ps. The eco-bank-4 and eco-top-slew runs are the ECO stage on
+copies of the release's routed databases (fifth-pass.rst): hold is the
+worst of SS, TT and FF after a new extraction and the DRC column is the
+router's count.
 
 The mutation runs caught 16 of 30 and 14 of 20 mutants first, and 26 of 30
 and 17 of 20 at commit 56ef301 (bars 26 and 14). The top's utilization counts
@@ -132,3 +138,4 @@ from partitions without clock trees (section 3 of the placement record).
 * Closure pass on the misses of sign-off: third-pass.rst
 * ECO stage on the routed databases: fourth-pass.rst
 * make signoff from a clean checkout and release 1.0: release-1.0.rst
+* ECO runs after the release (bank routed again whole, top slew buffers): fifth-pass.rst

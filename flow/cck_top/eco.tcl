@@ -2,7 +2,105 @@
 # eco.tcl : cck_top edits on the routed database
 # ============================================================================
 
-# Slew, setup and hold on the extracted wires
+# ----------------------------------------------------------------------------
+# Far loads of nets near the slew limit
+# ----------------------------------------------------------------------------
+# Stronger drivers leave the pins whose slew the wire itself sets: a scan
+# flop's QN with a load 76 um north in the top's strip, and a repair
+# buffer's net of 84 um between two channels, both about 19 to 55 fF of
+# wire. A buffer halfway between the driver and the loads beyond 25 um
+# drives those loads, so that each net carries about half the wire. Nets
+# are picked at 90% of the limit, since extraction of the rerouted nets read
+# up to two pins more than the estimates.
+set slew_limit 320
+
+# Whether a point, in um, lies over a partition or a memory, or within 2 um
+# of one
+proc over_macro {x y} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set px [expr {round($x * $units)}]
+    set py [expr {round($y * $units)}]
+    set margin [expr {2 * $units}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin
+            && $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+proc buffer_far_loads {{fraction 0.9} {reach 25.0}} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set_max_transition [expr {$::slew_limit * $fraction}] [current_design]
+    set pins [slew_violators]
+    set_max_transition $::slew_limit [current_design]
+    set nets [dict create]
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set nets [get_full_name $net] $net }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set loads {}
+        foreach pin [get_pins -of_objects $net] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL"} continue
+            set box [$iterm getBBox]
+            set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            switch [get_property $pin direction] {
+                output { set driver $xy }
+                input  { lappend loads [list $pin $xy] }
+            }
+        }
+        if {$driver eq ""} continue
+        lassign $driver dx dy
+        set far {}
+        set sx 0
+        set sy 0
+        foreach load $loads {
+            lassign $load pin xy
+            lassign $xy x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach * $units} {
+                lappend far $pin
+                incr sx $x
+                incr sy $y
+            }
+        }
+        if {![llength $far]} continue
+        set mx [expr {($dx + $sx / double([llength $far])) / 2.0 / $units}]
+        set my [expr {($dy + $sy / double([llength $far])) / 2.0 / $units}]
+        # Halfway over a partition or a memory there is no row: the
+        # legaliser then puts the buffer in the next channel, beside the
+        # far loads, where it only adds a stage
+        if {[over_macro $mx $my]} {
+            utl::info FLW 96 [format "%s: halfway point (%.1f, %.1f) lies over a partition or memory; left to its driver." $name $mx $my]
+            continue
+        }
+        if {[catch {insert_buffer -buffer_cell $::port_buffer_cell -load_pins $far -location [list $mx $my] \
+                        -buffer_name slew_buffer_[expr {$count + 1}] -net_name slew_net_[expr {$count + 1}]} message]} {
+            utl::warn FLW 95 "$name: no buffer inserted ($message)."
+            continue
+        }
+        incr count
+        utl::info FLW 93 [format "%s: buffer at (%.1f, %.1f) drives %d loads beyond %.0f um." $name $mx $my [llength $far] $reach]
+    }
+    global_connect
+    utl::info FLW 94 "$count nets near the slew limit split by a buffer; [sta::max_slew_violation_count] pins over after."
+}
+
+# Slew, setup and hold on the extracted wires: stronger drivers, a buffer
+# halfway on nets whose far loads lie across the top's own rows, and
+# stronger drivers again for what is left
+strengthen_slew_drivers
+buffer_far_loads
 strengthen_slew_drivers
 repair_setup_by_sizing
 repair_hold 10 10

@@ -35,16 +35,29 @@ margins and channels but not on one track. The RTL is frozen at commit
 fa4693e (specification, section 19); its simulation-only assertions have
 since been qualified by reset, with the synthesized netlists unchanged.
 
+Since the release (runs/fifth-pass.rst), the ECO stage has two new edits,
+each tried on a copy of the release's routed database and checked by the
+sign-off command's electrical, slack and clock groups alone. The bank
+buffers its eight scan_out ports, moves its late port registers' leaves
+to a new driver and then routes the whole bank again on its guides, which
+avoids the router's stops on pins without access: 0 violations, setup
++19.0 ps, hold +7.3 ps, port buffers closed, port skew 57.1 to 52.4 ps
+(still open: the lockup latches). The top buffers the far loads of nets
+near the slew limit where the halfway point lies on its own rows: 0 pins
+over the limit (4 in the release), setup +6.5 ps, hold +9.5 ps. No whole
+sign-off run and no make signoff from a clean checkout has run on the flow
+with these edits yet; the release figures below stand until one does.
+
 | Item | State |
 |---|---|
 | Specification, interface, review table, protocol models | closed |
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN (release-68b9abc, as signoff-fff24d4): 0 router violations; setup +10.3 ps, hold +7.6 ps at FF; open on port skew (57.1 ps) and 8 scan_out port buffers (signoff/pending). |
+| Bank: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN (release-68b9abc, as signoff-fff24d4): 0 router violations; setup +10.3 ps, hold +7.6 ps at FF; open on port skew (57.1 ps) and 8 scan_out port buffers (signoff/pending). Since the release: ECO run eco-bank-4 closes the port buffers and reads port skew 52.4 ps (runs/fifth-pass.rst) |
 | Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN (release-68b9abc, as signoff-1ba798b), open only on setup: 99.8 um wide, 0 router violations; setup -58.1 ps on 197 endpoints in the seen table; slew, port buffers and hold (+8.5 ps at FF) pass (signoff/pending) |
 | Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +7.9 ps at SS, hold +9.2 ps at FF after the ECO stage (release-68b9abc, as eco-fff24d4) |
-| Top: sign-off | SIGNOFF OPEN (release-68b9abc): setup +7.9 ps and hold +9.2 ps pass; open on slew (4 pins at SS, 17 before the ECO stage), die area and the partitions' state (signoff/pending) |
+| Top: sign-off | SIGNOFF OPEN (release-68b9abc): setup +7.9 ps and hold +9.2 ps pass; open on slew (4 pins at SS, 17 before the ECO stage), die area and the partitions' state (signoff/pending). Since the release: ECO run eco-top-slew-2 leaves no pin over the slew limit (runs/fifth-pass.rst), so the slew row is taken out |
 | Flat timing at SS and FF, skew across the hierarchy | run (release-68b9abc, as flat-fff24d4): worst setup -53.7 ps (inside the ingress), worst hold +6.6 ps, every scan hop met, skew 90.5 and 69.7 ps; port budgets missed by most groups (signoff/pending) |
 | Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
@@ -100,7 +113,7 @@ so CI leaves it out and `make signoff` covers the top.
 | `make bench` | the testbench's runs in Verilator (`make bench-64` at BANK_LINES = 64) |
 | `make model` | the two Murphi models (needs `rumur`, outside CI) |
 | `make LEVEL-place` | synthesis, floorplan and placement of a level (also `-synth`, `-floorplan`) |
-| `make LEVEL-cts`, `-route`, `-eco`, `-final` | clock tree, routing, the ECO stage on the routed database (the level's edits in flow/LEVEL/eco.tcl, only the touched nets routed again), and GDS with netlist and parasitics |
+| `make LEVEL-cts`, `-route`, `-eco`, `-final` | clock tree, routing, the ECO stage on the routed database (the level's edits in flow/LEVEL/eco.tcl; the ingress and the top route only the touched nets again, the bank every net on its guides), and GDS with netlist and parasitics |
 | `make LEVEL-handoff-views` | hand-off LEF and Liberty per corner, one session a corner, written without input drivers |
 | `make handoff`, `handoff-selftest` | the hand-off folder (below); each view is checked against the database it came from and the top's GDS for empty or undefined cells. Its bad input is a GDS with an empty and an undefined cell |
 | `make pin-assignment`, `pin-assignment-selftest` | pin tables of every level from the routed databases, checked for edges, the four R0 bank instances of one abstract, and pins that face each other on one track. Its bad inputs mirror a bank, add a second bank abstract and move pins |
