@@ -118,3 +118,10 @@ pictures: $(foreach level,$(LEVELS),runs/pictures/$(level).place.png)
 runs/pictures/%.place.png: build/flow/%/place.odb flow/lib/picture.py
 	@mkdir -p $(@D)
 	openroad -python -exit -no_init flow/lib/picture.py $< $@ $(PICTURE_SIZE)
+
+# Static IR drop map of the top from its sign-off run (scripts/ir_map.py):
+# VDD and VSS side by side, 1 um a pixel, at 0.7 V against 2.25%
+.PHONY: ir-map
+ir-map: build/signoff/cck_top/ir/VDD.voltage.csv build/signoff/cck_top/ir/VSS.voltage.csv scripts/ir_map.py
+	@mkdir -p runs/pictures
+	$(PYTHON) scripts/ir_map.py build/signoff/cck_top/ir 0.7 2.25 runs/pictures/cck_top.ir.png 1

@@ -2,31 +2,29 @@
 # cck_bank.func.sdc : check bank, functional mode at 1.0 GHz
 # ============================================================================
 
-# Budgets of the partition ports (ps), from the placed top
+# Budgets of the partition ports (ps), from the routed floorplan
+# (specification, section 15.2)
 #
-# Both sides of every partition port are registered. An input carries the
-# driving flop's clock-to-output and the top wire, an output the top wire and
-# the receiving flop's setup. Scan data leaves the previous partition through
-# its lockup latch, which opens on the falling edge. Wires were read on the
-# placed top; the two scan links are taken as buffered, because the top's
-# repair left them long before the partitions had clock trees.
+# Each maximum is the largest share of the period that flat timing measured
+# outside the partition at SS on the routed top, over the four banks, with
+# a margin; each minimum the smallest at FF. The shares count the sending
+# register's inverter and port buffer, the wires inside the sending level,
+# the top's wires and repeaters, and the difference between the levels'
+# clock arrivals. Scan data leaves the previous partition through its
+# lockup latch, which opens on the falling edge.
 #
-#   clock-to-output, SDFHx1 RVT at SS, 2.5 fF          90
-#   clock-to-output, top reset flop, 18 fF            194
-#   setup, SDFHx1 RVT at SS                            48
-#   lockup latch DLLx1, open to output                 70
-#   top wire, vertical channel from the ingress         1
-#   top wire, east channel into the top strip           1
-#   top wire, reset tree from the top strip           432
-#   top wire, ingress to bank 3, buffered             150
-#   top wire, bank 0 to the top strip, buffered       150
-#
-#   in_*       max  90 + 1          =  91
-#   vd_*       max   1 + 48         =  49
-#   rst_n      max 194 + 432        = 626
-#   scan_in    max 500 + 70 + 150   = 720   (half period, latch, wire)
-#   scan_out   max 150 + 48         = 198
-#   scan_in    min 500 - 50         = 450   (half period, less skew)
+#            measured   budget
+#   in_*     358.4      385     ingress register, port buffer, strip, channel
+#   vd_*     220.5      245     east channel into the top strip
+#   vd_*     -27.8      -35     (min, FF)
+#   rst_n    427.4      626     top reset flop 194 + reset tree 432, kept
+#   scan_in  859.7      800     half period 500, latch 70, hop 230; the
+#                               ingress-to-bank-3 hop misses it, and the bank
+#                               meets setup inside at most 819
+#   scan_in  502.9      450     (min, FF) half period less 50 for the skew
+#                               between the two levels' trees
+#   scan_out 261.3      275     bank 0 to the top strip, buffered
+#   scan_out -20.8      -30     (min, FF)
 #   every other min 0
 
 # ----------------------------------------------------------------------------
@@ -73,14 +71,14 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 # Ingress interface (west)
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 91  [get_ports {in_*}]
+set_input_delay  {*}$outside -max 385 [get_ports {in_*}]
 set_input_delay  {*}$outside -min 0   [get_ports {in_*}]
 
 # ----------------------------------------------------------------------------
 # Top interface (east)
 # ----------------------------------------------------------------------------
-set_output_delay {*}$outside -max 49  [get_ports {vd_*}]
-set_output_delay {*}$outside -min 0   [get_ports {vd_*}]
+set_output_delay {*}$outside -max 245 [get_ports {vd_*}]
+set_output_delay {*}$outside -min -35 [get_ports {vd_*}]
 
 # ----------------------------------------------------------------------------
 # Reset, from the top's reset flop
@@ -91,11 +89,11 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # Scan chain ends (south in, north out)
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 720 [get_ports {scan_in*}]
+set_input_delay  {*}$outside -max 800 [get_ports {scan_in*}]
 # The previous level's chain-end latch opens on the falling edge, so scan
 # data can change no earlier than half period less 50 ps for the skew between the
 # two levels' trees. A minimum of 0 made hold repair put five buffers (140 ps
 # at SS) on the half-cycle hop into the first flop.
 set_input_delay  {*}$outside -min 450 [get_ports {scan_in*}]
-set_output_delay {*}$outside -max 198 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]
+set_output_delay {*}$outside -max 275 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min -30 [get_ports {scan_out*}]

@@ -2,10 +2,10 @@
 # cck_bank.shift.sdc : check bank, scan shift at 100 MHz
 # ============================================================================
 
-# The ports keep their functional budgets (ps), which are wire and register
-# delays, derived in the functional constraints. Scan data leaves the
-# previous partition's lockup latch on the falling edge, half the shift
-# period (5000) after the rising one.
+# The ports keep their functional budgets (ps), derived in the functional
+# constraints (specification, section 15.2). Scan data leaves the previous
+# partition's lockup latch on the falling edge, half the shift period (5000)
+# after the rising one: 5,000 + 300 against the functional 500 + 300.
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -51,14 +51,14 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 # Ingress interface (west)
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 91  [get_ports {in_*}]
+set_input_delay  {*}$outside -max 385 [get_ports {in_*}]
 set_input_delay  {*}$outside -min 0   [get_ports {in_*}]
 
 # ----------------------------------------------------------------------------
 # Top interface (east)
 # ----------------------------------------------------------------------------
-set_output_delay {*}$outside -max 49  [get_ports {vd_*}]
-set_output_delay {*}$outside -min 0   [get_ports {vd_*}]
+set_output_delay {*}$outside -max 245 [get_ports {vd_*}]
+set_output_delay {*}$outside -min -35 [get_ports {vd_*}]
 
 # ----------------------------------------------------------------------------
 # Reset, from the top's reset flop
@@ -69,11 +69,11 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # Scan chain ends (south in, north out)
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 5220 [get_ports {scan_in*}]
+set_input_delay  {*}$outside -max 5300 [get_ports {scan_in*}]
 # The previous level's chain-end latch opens on the falling edge, so scan
 # data can change no earlier than half the shift period less 50 ps for the skew between the
 # two levels' trees. A minimum of 0 made hold repair put five buffers (140 ps
 # at SS) on the half-cycle hop into the first flop.
 set_input_delay  {*}$outside -min 4950 [get_ports {scan_in*}]
-set_output_delay {*}$outside -max 198 [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]
+set_output_delay {*}$outside -max 275 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min -30 [get_ports {scan_out*}]

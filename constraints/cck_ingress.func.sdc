@@ -2,32 +2,26 @@
 # cck_ingress.func.sdc : ingress, functional mode at 1.0 GHz
 # ============================================================================
 
-# Budgets of the partition ports (ps), from the placed top
+# Budgets of the partition ports (ps), from the routed floorplan
+# (specification, section 15.2)
 #
-# Both sides of every partition port are registered. An input carries the
-# driving flop's clock-to-output and the top wire, an output the top wire and
-# the receiving flop's setup. The west events and the scan inputs come
-# straight from the top's pins, behind the top's own input delays. Wires were
-# read on the placed top; the scan link to bank 3 is taken as buffered.
+# Each maximum is the largest share of the period that flat timing measured
+# outside the partition at SS on the routed top, with a margin; each minimum
+# the smallest at FF. The shares count the sending register's inverter and
+# port buffer, the wires inside the sending level, the top's wires and
+# repeaters, and the difference between the levels' clock arrivals.
 #
-#   clock-to-output, SDFHx1 RVT at SS, 2.5 fF              90
-#   clock-to-output, top reset flop, 18 fF                194
-#   setup, SDFHx1 RVT at SS                                48
-#   top wire, 2 um west margin                              1
-#   top wire, vertical channel to a bank                    1
-#   top wire, middle channel to the strip, buffered       230
-#   top wire, strip to the middle channel, buffered       256
-#   top wire, reset tree from the top strip               432
-#   top wire, south margin to bank 3, buffered            150
-#
-#   ev_*       max 350 + 1    = 351   (top input delay)
-#   bk_*       max   1 + 48   =  49
-#   tp_*       max 230 + 48   = 278
-#   ig_*       max  90 + 256  = 346
-#   rst_n      max 194 + 432  = 626
-#   scan_in    max 400 + 1    = 401   (top scan input, 40% of the period)
-#   scan_out   max 150 + 48   = 198
-#   every min 0
+#            measured   budget
+#   ev_*     455.0      480     top input delay 350, port buffer, west margin
+#   ev_*     -10.4      -15     (min, FF)
+#   bk_*     334.7      360     channel, bank port buffer and register
+#   tp_*     580.0      605     middle channel to the top strip, buffered
+#   ig_*     380.7      405     top flop and middle channel
+#   rst_n    336.5      626     top reset flop 194 + reset tree 432, kept
+#   scan_in  492.0      510     top scan input at 40% of the period
+#   scan_in  -10.5      -15     (min, FF)
+#   scan_out 236.6      252     south margin to bank 3 and its first flop
+#   every other min 0
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -73,21 +67,21 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 # Event interface (west)
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 351 [get_ports {ev_*}]
-set_input_delay  {*}$outside -min 0   [get_ports {ev_*}]
+set_input_delay  {*}$outside -max 480 [get_ports {ev_*}]
+set_input_delay  {*}$outside -min -15 [get_ports {ev_*}]
 
 # ----------------------------------------------------------------------------
 # Bank interface (east)
 # ----------------------------------------------------------------------------
-set_output_delay {*}$outside -max 49  [get_ports {bk_*}]
+set_output_delay {*}$outside -max 360 [get_ports {bk_*}]
 set_output_delay {*}$outside -min 0   [get_ports {bk_*}]
 
 # ----------------------------------------------------------------------------
 # Top interface (middle channel)
 # ----------------------------------------------------------------------------
-set_output_delay {*}$outside -max 278 [get_ports {tp_*}]
+set_output_delay {*}$outside -max 605 [get_ports {tp_*}]
 set_output_delay {*}$outside -min 0   [get_ports {tp_*}]
-set_input_delay  {*}$outside -max 346 [get_ports {ig_*}]
+set_input_delay  {*}$outside -max 405 [get_ports {ig_*}]
 set_input_delay  {*}$outside -min 0   [get_ports {ig_*}]
 
 # ----------------------------------------------------------------------------
@@ -99,7 +93,7 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # Scan chain ends (south)
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 401 [get_ports {scan_in*}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in*}]
-set_output_delay {*}$outside -max 198 [get_ports {scan_out*}]
+set_input_delay  {*}$outside -max 510 [get_ports {scan_in*}]
+set_input_delay  {*}$outside -min -15 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 252 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]

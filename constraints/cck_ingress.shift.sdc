@@ -2,9 +2,10 @@
 # cck_ingress.shift.sdc : ingress, scan shift at 100 MHz
 # ============================================================================
 
-# The ports keep their functional budgets (ps), which are wire and register
-# delays, derived in the functional constraints. The scan inputs come from
-# the top's pins, timed at 40% of the shift period.
+# The ports keep their functional budgets (ps), derived in the functional
+# constraints (specification, section 15.2). The scan inputs come from the
+# top's pins, timed at 40% of the shift period: 4,000 + 110 against the
+# functional 400 + 110.
 
 # ----------------------------------------------------------------------------
 # Clock
@@ -50,21 +51,21 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 # Event interface (west)
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 351 [get_ports {ev_*}]
-set_input_delay  {*}$outside -min 0   [get_ports {ev_*}]
+set_input_delay  {*}$outside -max 480 [get_ports {ev_*}]
+set_input_delay  {*}$outside -min -15 [get_ports {ev_*}]
 
 # ----------------------------------------------------------------------------
 # Bank interface (east)
 # ----------------------------------------------------------------------------
-set_output_delay {*}$outside -max 49  [get_ports {bk_*}]
+set_output_delay {*}$outside -max 360 [get_ports {bk_*}]
 set_output_delay {*}$outside -min 0   [get_ports {bk_*}]
 
 # ----------------------------------------------------------------------------
 # Top interface (middle channel)
 # ----------------------------------------------------------------------------
-set_output_delay {*}$outside -max 278 [get_ports {tp_*}]
+set_output_delay {*}$outside -max 605 [get_ports {tp_*}]
 set_output_delay {*}$outside -min 0   [get_ports {tp_*}]
-set_input_delay  {*}$outside -max 346 [get_ports {ig_*}]
+set_input_delay  {*}$outside -max 405 [get_ports {ig_*}]
 set_input_delay  {*}$outside -min 0   [get_ports {ig_*}]
 
 # ----------------------------------------------------------------------------
@@ -76,7 +77,7 @@ set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 # ----------------------------------------------------------------------------
 # Scan chain ends (south)
 # ----------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 4001 [get_ports {scan_in*}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_in*}]
-set_output_delay {*}$outside -max 198 [get_ports {scan_out*}]
+set_input_delay  {*}$outside -max 4110 [get_ports {scan_in*}]
+set_input_delay  {*}$outside -min -15 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 252 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out*}]

@@ -597,41 +597,88 @@ SLVT is held to at most 25% of the cells.
 15 Partition port budgets
 =========================
 
-Every partition port is registered on both sides, so a budget holds only a
-flop's clock-to-output, the top-level wire and the receiving flop's setup.
-The figures below are for SS and count from the mean clock arrival at the
-partition's registers. The clock-to-output of an SDFHx1 (RVT, 2.5 fF) is
-90 ps and its setup 48 ps, and a lockup latch (DLLx1) adds 70 ps after the
-falling edge. Wire delays were read on the placed top, except the scan links
-between partitions, which are taken as buffered (150 ps). Every minimum
-budget is 0 ps, so hold is met at the port flops themselves, except a bank's
-scan_in. Its data comes from the previous level's chain-end latch, which
-changes no earlier than the falling edge, so its minimum is half a period
-less 50 ps for the skew between the two levels' trees (450 ps in mode func,
-4,950 ps in mode shift).
+15.1 First derivation
+---------------------
+
+Every partition port is registered on both sides, so the first budgets held
+only a flop's clock-to-output, the top-level wire and the receiving flop's
+setup, counted from the mean clock arrival at the partition's registers at
+SS: the clock-to-output of an SDFHx1 (RVT, 2.5 fF) is 90 ps and its setup
+48 ps, a lockup latch (DLLx1) adds 70 ps after the falling edge, the top's
+wires were read on the placed top, and the scan links between partitions
+were taken as buffered (150 ps). Every minimum was 0 ps except a bank's
+scan_in, whose data comes from the previous level's chain-end latch and so
+changes no earlier than half a period less 50 ps for the skew between the
+two levels' trees (450 ps in mode func, 4,950 ps in mode shift).
+
+Flat timing on the routed top (run release-68b9abc) showed that most groups
+use more than those budgets outside the partition, while every boundary
+path met its setup and hold: a bank's in_* used 237 to 358 ps against 91.
+The first derivation counts no inverter after a flop's QN, no port buffer,
+no wire inside the sending partition from its register to its pin, and no
+difference between the two levels' clock arrivals. The minimums miss for
+the last reason: the top's registers and a partition's chain-end latches
+can clock up to 28 ps before the receiving copy's mean at FF.
+
+15.2 Budgets from the routed floorplan
+--------------------------------------
+
+The budgets below are the largest share that flat timing measured outside
+the partition in release-68b9abc (at SS for a maximum, at FF for a minimum,
+over the four banks where the group is a bank's), with a margin of 15 to
+30 ps. Each was then checked against the partition's own timing with its
+SDC: a budget is only usable if the partition still meets setup and hold
+inside it. Two groups can't have both:
+
+* A bank's scan_in in mode func. The hop from the ingress's chain ends to
+  bank 3 runs about 90 to 150 um along the south margin through up to four
+  repeaters and uses 859.7 ps, while a bank's first scan flops sit behind a
+  clock gate whose branch, with the early derate, arrives 77 ps before the
+  register that the SDC counts from, so that the bank meets setup inside a
+  budget of at most 819 ps. The budget is 800 ps, which
+  the bank-to-bank hops (696 to 717 ps) meet, and the ingress-to-bank-3 hop
+  misses it by 59.7 ps with 27.9 ps of setup slack on the path itself.
+* The ingress's scan_in minimum. Flat timing measured -10.5 ps; the ingress
+  met hold inside 0 ps by 8.5 ps and misses it at -15 ps by 6.5 ps before
+  its hold repair, which the budget now asks of it.
 
 .. table:: Input and output budgets (ps)
 
-   ==========  ==============  ============  ============================================
-   Partition   Ports           Max           Derivation
-   ==========  ==============  ============  ============================================
-   ingress     ev_*            351           top input delay 350, wire 1
-   ingress     bk_* (out)      49            wire 1, bank input setup 48
-   ingress     tp_* (out)      278           middle channel to the strip 230, setup 48
-   ingress     ig_*            346           top flop 90, middle channel 256
-   ingress     rst_n           626           top reset flop 194, reset tree 432
-   ingress     scan_in         401 / 4001    top scan input at 40% (func / shift), wire 1
-   ingress     scan_out (out)  198           wire to bank 3, buffered, 150; setup 48
-   bank        in_*            91            ingress flop 90, wire 1
-   bank        vd_* (out)      49            wire 1, setup 48
-   bank        rst_n           626           top reset flop 194, reset tree 432
-   bank        scan_in         720 / 5220    half period, latch 70, wire 150, min 450
-   bank        scan_out (out)  198           bank 0 to the strip, buffered, 150; setup 48
-   ==========  ==============  ============  ============================================
+   ==========  ==============  ===========  ==========  ===========  ==================================
+   Partition   Ports           Max          Min         Measured     Derivation
+                               func/shift   func/shift  SS / FF
+   ==========  ==============  ===========  ==========  ===========  ==================================
+   ingress     ev_*            480          -15         455.0/-10.4  top input delay 350, port buffer
+                                                                     and west margin; margin 25 / 5
+   ingress     bk_* (out)      360          0           334.7/33.0   channel, bank port buffer and
+                                                                     input register; margin 25
+   ingress     tp_* (out)      605          0           580.0/81.9   middle channel to the top strip,
+                                                                     buffered; margin 25
+   ingress     ig_*            405          0           380.7/120.7  top flop and middle channel;
+                                                                     margin 25
+   ingress     rst_n           626          0           336.5/132.0  top reset flop 194, reset tree
+                                                                     432 (first derivation)
+   ingress     scan_in         510 / 4110   -15         492.0/-10.5  top scan input at 40% of the
+                                                                     period, margin 18; min margin 5
+   ingress     scan_out (out)  252          0           236.6/39.1   south margin to bank 3, its port
+                                                                     buffer and first scan flop
+   bank        in_*            385          0           358.4/22.9   ingress register, port buffer,
+                                                                     strip wire and channel; margin 27
+   bank        vd_* (out)      245          -35         220.5/-27.8  east channel into the top strip;
+                                                                     margin 25 / 7
+   bank        rst_n           626          0           427.4/140.5  top reset flop 194, reset tree
+                                                                     432 (first derivation)
+   bank        scan_in         800 / 5300   450 / 4950  859.7/502.9  half period, latch 70, hop 230;
+                                                                     misses bank 3's hop, see above
+   bank        scan_out (out)  275          -30         261.3/-20.8  bank 0 to the top strip, buffered;
+                                                                     margin 14 / 9
+   ==========  ==============  ===========  ==========  ===========  ==================================
 
-The reset tree of 432 ps is the figure before timing repair and leaves
-room for it. Each level's constraints carry these figures, and flat timing
-across both levels is to hold every boundary path to them.
+The shift maximum of a scan input is the functional one less the
+functional period's 40% plus the shift period's (400 to 4,000 ps at the
+ingress, 500 to 5,000 ps at a bank); every other budget is the same in both
+modes. Each level's constraints carry these figures, and flat timing across
+both levels holds every boundary path to them.
 
 16 Floorplan and sizes
 ======================

@@ -162,7 +162,7 @@ proc sdc_budgets {level} {
     close $channel
     set budgets {}
     foreach line [split $text \n] {
-        if {[regexp {^set_(input|output)_delay\s.*-(max|min)\s+([0-9.]+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} \
+        if {[regexp {^set_(input|output)_delay\s.*-(max|min)\s+(-?[0-9.]+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} \
                 $line -> direction bound value pattern]} {
             dict set budgets [list $direction [string trim $pattern]] $bound $value
         }

@@ -19,12 +19,12 @@ driver = "BUFx4f_ASAP7_75t_R"
 
 [[timing.port]]
 name     = "in_*"
-input_ns = [0.0, 0.091]
+input_ns = [0.0, 0.385]
 driver   = "SDFHx1_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "vd_*"
-output_ns = [0.0, 0.049]
+output_ns = [-0.035, 0.245]
 load_ff   = 5.0
 
 [[timing.port]]
@@ -38,18 +38,18 @@ driver   = "SDFHx1_ASAP7_75t_R"
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.45, 0.72]
+input_ns = [0.45, 0.8]
 driver   = "DLLx1_ASAP7_75t_R"
 
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["shift"]
-input_ns = [4.95, 5.22]
+input_ns = [4.95, 5.3]
 driver   = "DLLx1_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "scan_out*"
-output_ns = [0.0, 0.198]
+output_ns = [-0.03, 0.275]
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------

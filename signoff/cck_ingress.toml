@@ -19,22 +19,22 @@ driver = "BUFx4f_ASAP7_75t_R"
 
 [[timing.port]]
 name     = "ev_*"
-input_ns = [0.0, 0.351]
+input_ns = [-0.015, 0.48]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "bk_*"
-output_ns = [0.0, 0.049]
+output_ns = [0.0, 0.36]
 load_ff   = 3.0
 
 [[timing.port]]
 name      = "tp_*"
-output_ns = [0.0, 0.278]
+output_ns = [0.0, 0.605]
 load_ff   = 4.0
 
 [[timing.port]]
 name     = "ig_*"
-input_ns = [0.0, 0.346]
+input_ns = [0.0, 0.405]
 driver   = "SDFHx1_ASAP7_75t_R"
 
 [[timing.port]]
@@ -45,18 +45,18 @@ driver   = "SDFHx1_ASAP7_75t_R"
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["func"]
-input_ns = [0.0, 0.401]
+input_ns = [-0.015, 0.51]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name     = "scan_in*"
 modes    = ["shift"]
-input_ns = [0.0, 4.001]
+input_ns = [-0.015, 4.11]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "scan_out*"
-output_ns = [0.0, 0.198]
+output_ns = [0.0, 0.252]
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------

@@ -16,12 +16,14 @@ buffer_output_ports
 # new buffer on the level-3 buffer's input net, placed among them, which
 # skips that buffer and its long net.
 #
-# Known miss: the scan_out ports' chain-end lockup latches open on the
-# falling edge, which reaches them up to 36 ps later than the rising edge
-# that is measured here, and no timed path starts at them, so their leaves
-# are not moved; after the whole reroute they stand 52.4 ps after the mean
-# (signoff/pending).
-set port_skew_limit 40
+# The scan_out ports' chain-end lockup latches open on the falling edge,
+# which reaches them up to 36 ps later than the rising edge through the same
+# leaves, and start no timed path to their port (it runs through the open
+# latch from the flop before it). The storage cell behind each output port is
+# therefore taken by connection, and a latch is measured at its falling edge.
+# The threshold is 15 ps under the specification's 50, for the shifts of the
+# whole reroute below (up to 7 ps on the lockup latches' leaves, eco-bank-4).
+set port_skew_limit 35
 sta::worst_slack_cmd max
 set all_times [lmap pin [all_registers -clock_pins] { clock_pin_arrival [get_full_name $pin] SS }]
 set mean_arrival [mean $all_times]
@@ -37,13 +39,38 @@ foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_cou
         dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
     }
 }
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    # through at most two port or repair buffers
+    for {set hop 0} {$hop < 3 && $net ne "NULL"} {incr hop} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        if {[regexp {^(DLL|DHL|DFF|SDF)} [[$driver getMaster] getName]]} {
+            dict set port_registers [$driver getName] 1
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+}
 
 set block [ord::get_db_block]
 set late_leaves {}
 foreach name [dict keys $port_registers] {
     set pin [get_pins -quiet $name/CLK]
     if {$pin eq ""} continue
-    if {[clock_pin_arrival [get_full_name $pin] SS] - $mean_arrival <= $port_skew_limit} continue
+    set edge rise
+    if {[string match DLL* [[[sta::sta_to_db_inst [get_cells $name]] getMaster] getName]]} { set edge fall }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] $edge]
+    if {![dict exists $found clk SS]} { utl::error FLW 97 "No $edge clock arrival at $name/CLK at SS." }
+    set arrival [sta::time_sta_ui [dict get $found clk SS]]
+    if {$arrival - $mean_arrival <= $port_skew_limit} continue
+    utl::info FLW 98 [format "%s: %s clock arrival %.1f ps, %.1f after the mean." $name $edge $arrival [expr {$arrival - $mean_arrival}]]
     set net [[[sta::sta_to_db_inst [get_cells $name]] findITerm CLK] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { dict set late_leaves [$iterm getInst] 1 }

@@ -30,10 +30,20 @@ if {$stage eq "final"} {
 # has no SLVT cell and the routed one has some, and the top's database then
 # differs from the hand-off LEF. The top neither routes nor places on an
 # implant, so only the obstructions on routing and cut layers are kept.
+# Each kept obstruction covers the whole outline: the bloated shapes end
+# where the cells end, which moved by 0.25 um at the ingress's north edge
+# after an ECO, and the top's layout, made with the trial abstract, then
+# differed from the hand-off one (macros:lef at the top). No partition has
+# a pin that the top reaches from above.
 if {$corner eq "SS"} {
     set lef_file $view_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef_file.raw
     set tech   [ord::get_db_tech]
+    set block  [ord::get_db_block]
+    set units  [$block getDbUnitsPerMicron]
+    set die    [$block getDieArea]
+    set width  [format %g [expr {([$die xMax] - [$die xMin]) / double($units)}]]
+    set height [format %g [expr {([$die yMax] - [$die yMin]) / double($units)}]]
     set input  [open $lef_file.raw]
     set output [open $lef_file.part w]
     set in_obstruction 0
@@ -48,6 +58,12 @@ if {$corner eq "SS"} {
         } elseif {$in_obstruction && [lindex $words 0] eq "LAYER"} {
             set layer [$tech findLayer [lindex $words 1]]
             set keep [expr {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}}]
+        }
+        if {$in_obstruction && [lindex $words 0] eq "LAYER"} { set outlined 0 }
+        if {$in_obstruction && $keep && [lindex $words 0] eq "RECT"} {
+            if {$outlined} continue
+            set line [format "     RECT  0 0 %s %s ;" $width $height]
+            set outlined 1
         }
         if {$keep} { puts $output $line }
     }
