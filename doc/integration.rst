@@ -136,11 +136,13 @@ clock stopped or allow it several cycles to settle.
 ------------------
 
 Each partition is constrained by the budgets below, taken from its two SDC
-files. Their derivation is in the specification, section 15. The last two
-columns give the worst use of each group in flat timing (flat-fff24d4) at
-SS against the maximum and at FF against the minimum, over the four banks
-where the group is a bank's. A use above the maximum, or below the minimum,
-misses the budget.
+files. They were derived from the routed floorplan (specification, section
+15.2): each is the largest share that flat timing measured outside the
+partition, with a margin, checked against the partition's own timing. The
+last two columns give the worst use of each group in flat timing at SS
+against the maximum and at FF against the minimum, over the four banks
+where the group is a bank's (release-68b9abc, on which the budgets were
+derived). A use above the maximum, or below the minimum, misses the budget.
 
 .. table:: Partition port budgets and their use (ps)
 
@@ -148,18 +150,18 @@ misses the budget.
    Partition  Ports      Dir  Func max  Shift max  Func   Shift  Used at SS  Used at FF
                                                    min    min
    =========  =========  ===  ========  =========  =====  =====  ==========  ==========
-   ingress    ev_*       in   351       351        0      0      455.0       -10.4
-   ingress    ig_*       in   346       346        0      0      380.7       120.7
+   ingress    ev_*       in   480       480        -15    -15    455.0       -10.4
+   ingress    ig_*       in   405       405        0      0      380.7       120.7
    ingress    rst_n      in   626       626        0      0      336.5       132.0
-   ingress    scan_in    in   401       4,001      0      0      492.0       -10.5
-   ingress    bk_*       out  49        49         0      0      334.7       33.0
-   ingress    tp_*       out  278       278        0      0      580.0       81.9
-   ingress    scan_out   out  198       198        0      0      236.6       39.1
-   bank       in_*       in   91        91         0      0      358.4       22.9
+   ingress    scan_in    in   510       4,110      -15    -15    492.0       -10.5
+   ingress    bk_*       out  360       360        0      0      334.7       33.0
+   ingress    tp_*       out  605       605        0      0      580.0       81.9
+   ingress    scan_out   out  252       252        0      0      236.6       39.1
+   bank       in_*       in   385       385        0      0      358.4       22.9
    bank       rst_n      in   626       626        0      0      427.4       140.5
-   bank       scan_in    in   720       5,220      450    4,950  859.7       502.9
-   bank       vd_*       out  49        49         0      0      220.5       -27.8
-   bank       scan_out   out  198       198        0      0      261.3       -20.8
+   bank       scan_in    in   800       5,300      450    4,950  859.7       502.9
+   bank       vd_*       out  245       245        -35    -35    220.5       -27.8
+   bank       scan_out   out  275       275        -30    -30    261.3       -20.8
    =========  =========  ===  ========  =========  =====  =====  ==========  ==========
 
 The SDCs set the drivers and loads below. The drivers are left out when the
@@ -184,10 +186,12 @@ or any other input.
    bank       scan_out                     4 fF
    =========  ===========================  ========================================
 
-The budgets count no inverter after a flop's QN and no skew between the
-levels, which is why most groups use more than their maximum in flat timing
-(run record, third pass, section 9). The boundary paths that fail are
-listed in flat_timing_SS.rpt and flat_timing_FF.rpt in the hand-off folder.
+One group misses by design of the floorplan: the scan hop from the
+ingress's chain ends to bank 3 runs along the south margin through up to
+four repeaters and uses 859.7 ps of a bank's 800 ps scan_in budget, while
+the bank meets setup inside its own scan_in budget of at most 819 ps. The
+path meets setup by 27.9 ps in flat timing. The boundary paths are listed
+in flat_timing_SS.rpt and flat_timing_FF.rpt in the hand-off folder.
 
 4 Clock
 =======
@@ -199,9 +203,16 @@ plus the insertion that the partition's routed clock report gives
 (specification, section 14.1). The two tables below hold every clock figure
 of these notes, so that they can be brought up to date in one place.
 Insertion is the mean clock arrival at a level's registers, measured from
-its own clock pin. The ECO stage of the last pass changed no clock net of
-the ingress or the top and left the bank as routed, so the figures of the
-route-2feb604 trees stand for the final databases.
+its own clock pin. The tables give the route-2feb604 trees, which the
+release's databases kept. The sixth pass's ECO stage changed the trees
+(runs/sixth-pass.rst): the bank moved nine leaves (insertion 385.1, 280.0
+and 221.7 ps at SS, TT and FF, port skew 36.5 ps), the ingress moved nine
+leaves up and delayed 90 (333.0, 245.7 and 196.4 ps; its own skew 102.3
+ps), and the top took eight delay buffers out of its groups (566.5, 415.2
+and 329.5 ps at its own registers); flat timing on them (flat-6b) reads a
+spread of 96.6 ps at SS and 69.3 ps at FF, with mean register arrivals of
+519.1 to 565.6 ps by level at SS. Those figures come from stage-by-stage
+runs and stand until a make signoff from a clean checkout repeats them.
 
 .. table:: Clock arrival and insertion (ps)
 
@@ -440,32 +451,38 @@ every macro clock pin is gated by its access (specification, section 17).
 9 Open items
 ============
 
-The design is not signed off. The items still open at release 1.0 are
-listed below from the pending list of the sign-off configuration and the
-project status, with the runs that found them; release-68b9abc, the make
-signoff run from a clean checkout of the release (runs/release-1.0.rst),
-gave the same figures. Two have since been closed by ECO runs on copies
-of the release's databases, checked by the sign-off command's electrical,
-slack and clock groups alone (runs/fifth-pass.rst), and are marked so.
+The design is not signed off. The items open at release 1.0 are listed
+below from the pending list of the sign-off configuration and the project
+status, with the runs that found them; release-68b9abc, the make signoff
+run from a clean checkout of the release (runs/release-1.0.rst), gave the
+same figures. The fifth and sixth passes (runs/fifth-pass.rst,
+runs/sixth-pass.rst) ran the changed flow stage by stage on copies of the
+release's databases, with whole sign-off runs at every level; their state
+is given beside each item. No make signoff from a clean checkout has run
+on that flow yet.
 
 .. table:: Open items
 
-   =========  ==============================================================  =================
+   =========  ==============================================================  =======================
    Level      Item                                                            Run
-   =========  ==============================================================  =================
-   bank       port register skew 57.1 ps against 50 (52.4 ps after the ECO    release-68b9abc,
-              stage routes the whole bank again; the lockup latches are       eco-bank-4
-              left)
+   =========  ==============================================================  =======================
+   bank       port register skew 57.1 ps against 50 (closed since: 36.5 ps)   release-68b9abc;
+                                                                              closed: signoff-bank-6b
    bank       8 scan_out ports meet the chain-end latch with no buffer        release-68b9abc;
               (closed since by the ECO stage)                                 closed: eco-bank-4
-   ingress    setup -58.1 ps at SS on 197 endpoints in the seen table         release-68b9abc
-   top        slew over 320 ps on 4 pins at SS, in both modes (closed since   release-68b9abc;
-              by buffers halfway on the top's own rows)                       closed: eco-top-slew-2
+   ingress    setup -58.1 ps at SS on 197 endpoints in the seen table (since  release-68b9abc;
+              -17.5 ps on 43, after the ECO stage's clock skew)               signoff-ing-6b
+   top        slew over 320 ps on 4 pins at SS, in both modes (0 on the       release-68b9abc;
+              release's routing after the ECO stage, 3 on the sixth pass's)   signoff-top-6b
    top        die 70,906 um2 against 66,500 (ingress 99.8 um wide, not 78.6)  release-68b9abc
-   top        the partitions are not signed off                               release-68b9abc
-   checker    flat setup -53.7 ps at SS, inside the ingress                   release-68b9abc
-   checker    most partition port groups use more than their budgets, and     release-68b9abc
-              nine miss their hold budgets by up to 27.8 ps at FF
+   top        the partitions are not signed off (since: the bank is, SIGNOFF  release-68b9abc;
+              PASS; the ingress is open on setup)                             signoff-top-6b
+   checker    flat setup -53.7 ps at SS inside the ingress (since: -15.9 ps)  release-68b9abc;
+                                                                              flat-6b
+   checker    port groups over their budgets: most groups at the release,     release-68b9abc;
+              against the first budgets; three against the budgets of the     flat-6b
+              specification, section 15.2 (ingress tp_* and ig_*, and a
+              bank's scan_in on the hop from the ingress to bank 3)
    checker    pins facing each other across the top's margins and channels    release-68b9abc
               are not all on one track (1,358 of 2,116 pairs off)
-   =========  ==============================================================  =================
+   =========  ==============================================================  =======================

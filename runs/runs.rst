@@ -76,7 +76,27 @@ views are estimates.
    eco-bank-4       cck_bank     ECO         +19.0     0.0       +7.3   n/a       0        n/a
    eco-top-slew-1   cck_top      ECO         +5.8      n/a       +9.3   n/a       0        n/a
    eco-top-slew-2   cck_top      ECO         +6.5      0.0       +9.5   n/a       0        n/a
+   eco-bank-5       cck_bank     ECO         +16.8     0.0       +6.5   n/a       0        n/a
+   signoff-bank-6b  cck_bank     sign-off    +16.8     0.0       +6.5   n/a       0        57.7%
+   eco-ing-skew     cck_ingress  ECO         -17.5     -183.7    +2.5   n/a       0        n/a
+   eco-ing-skew-2   cck_ingress  ECO         -15.5     -91.4     +8.5   n/a       0        n/a
+   signoff-ing-6b   cck_ingress  sign-off    -17.5     -183.7    +2.5   n/a       0        45.8%
+   top-6a           cck_top      detail rt.  -109.3    -387.4    +0.5   0         0        n/a
+   top-6a           cck_top      ECO         +8.9      0.0       +10.2  n/a       0        n/a
+   top-6b           cck_top      detail rt.  -80.1     -166.0    +0.2   0         0        n/a
+   top-6b           cck_top      ECO         +11.9     0.0       +10.0  n/a       0        n/a
+   signoff-top-6b   cck_top      sign-off    +11.9     0.0       +10.0  n/a       0        82.7%
+   flat-6b          all          flat STA    -15.9     -66.6     +2.5   n/a       n/a      n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+
+The sixth pass's runs (sixth-pass.rst) ran stage by stage on copies of
+the release's routed databases with the budgets of the specification,
+section 15.2: eco-bank-5 and eco-ing-skew are the ECO stage on the bank
+and the ingress (eco-ing-skew-2 a second pass on the latter's output,
+not part of the flow), top-6a the top from its clock tree on the
+release's placement and top-6b from its floorplan, each with the ECO
+stage; the signoff runs are whole runs of the sign-off command on those
+results, and flat-6b is flat timing on them.
 
 Runs from cts-94b581c on give hold at FF after extraction where routed, and
 the sign-off run's DRC column counts the deck's markers outside the classes
@@ -139,3 +159,4 @@ from partitions without clock trees (section 3 of the placement record).
 * ECO stage on the routed databases: fourth-pass.rst
 * make signoff from a clean checkout and release 1.0: release-1.0.rst
 * ECO runs after the release (bank routed again whole, top slew buffers): fifth-pass.rst
+* Lockup latches, ingress clock skew, budgets from the routed floorplan, top on the new partitions: sixth-pass.rst

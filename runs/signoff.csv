@@ -4,18 +4,18 @@ cck_bank,bench_events_per_kcycle,8000
 cck_bank,bench_latency_cycles,13
 cck_bank,bench_traffic_end_ns,3084
 cck_bank,bench_traffic_start_ns,84
-cck_bank,cell_area_um2,3753.34
+cck_bank,cell_area_um2,3758.11
 cck_bank,core_area_um2,8531.05
 cck_bank,die_area_um2,8966.91
 cck_bank,excepted_endpoints,0
 cck_bank,exceptions,2
-cck_bank,hold_slack_ns,0.007553
+cck_bank,hold_slack_ns,0.006499
 cck_bank,period_ns,1
-cck_bank,power_mw,28.3607
-cck_bank,setup_slack_ns,0.010346
+cck_bank,power_mw,28.3809
+cck_bank,setup_slack_ns,0.016759
 cck_bank,synth_cells,20149
 cck_bank,timed_endpoints,19718
-cck_bank,wire_length_um,216975
+cck_bank,wire_length_um,217224
 cck_ingress,bench_cycles,3116
 cck_ingress,bench_events_per_kcycle,8000
 cck_ingress,bench_latency_cycles,13
@@ -26,10 +26,10 @@ cck_ingress,core_area_um2,19979.5
 cck_ingress,die_area_um2,20348
 cck_ingress,excepted_endpoints,0
 cck_ingress,exceptions,2
-cck_ingress,hold_slack_ns,0.00847
+cck_ingress,hold_slack_ns,0.002464
 cck_ingress,period_ns,1
 cck_ingress,power_mw,34.9336
-cck_ingress,setup_slack_ns,-0.058069
+cck_ingress,setup_slack_ns,-0.017485
 cck_ingress,synth_cells,32705
 cck_ingress,timed_endpoints,30348
 cck_ingress,wire_length_um,593587
@@ -38,15 +38,15 @@ cck_top,bench_events_per_kcycle,8000
 cck_top,bench_latency_cycles,13
 cck_top,bench_traffic_end_ns,3084
 cck_top,bench_traffic_start_ns,84
-cck_top,cell_area_um2,1538.98
+cck_top,cell_area_um2,1534.81
 cck_top,core_area_um2,69988.5
 cck_top,die_area_um2,70905.8
 cck_top,excepted_endpoints,0
 cck_top,exceptions,2
-cck_top,hold_slack_ns,0.009221
+cck_top,hold_slack_ns,0.010036
 cck_top,period_ns,1
-cck_top,power_mw,151.675
-cck_top,setup_slack_ns,0.00793
+cck_top,power_mw,116.872
+cck_top,setup_slack_ns,0.011941
 cck_top,synth_cells,4917
-cck_top,timed_endpoints,13254
-cck_top,wire_length_um,175778
+cck_top,timed_endpoints,13252
+cck_top,wire_length_um,174010

@@ -35,18 +35,36 @@ margins and channels but not on one track. The RTL is frozen at commit
 fa4693e (specification, section 19); its simulation-only assertions have
 since been qualified by reset, with the synthesized netlists unchanged.
 
-Since the release (runs/fifth-pass.rst), the ECO stage has two new edits,
-each tried on a copy of the release's routed database and checked by the
-sign-off command's electrical, slack and clock groups alone. The bank
-buffers its eight scan_out ports, moves its late port registers' leaves
-to a new driver and then routes the whole bank again on its guides, which
-avoids the router's stops on pins without access: 0 violations, setup
-+19.0 ps, hold +7.3 ps, port buffers closed, port skew 57.1 to 52.4 ps
-(still open: the lockup latches). The top buffers the far loads of nets
-near the slew limit where the halfway point lies on its own rows: 0 pins
-over the limit (4 in the release), setup +6.5 ps, hold +9.5 ps. No whole
-sign-off run and no make signoff from a clean checkout has run on the flow
-with these edits yet; the release figures below stand until one does.
+Since the release, two passes of stage-by-stage runs on copies of the
+release's routed databases (runs/fifth-pass.rst, runs/sixth-pass.rst)
+have changed the flow as follows; no make signoff from a clean checkout
+has run on it yet, so the release figures stand for the release and the
+figures named below for those runs.
+
+- **Bank: SIGNOFF PASS** (signoff-bank-6b, whole run on the ECO run
+  eco-bank-5). The ECO stage buffers the eight scan_out ports, moves the
+  leaves of the late port registers, the chain-end lockup latches
+  measured at their falling edge among them, and routes the whole bank
+  again on its guides: port skew 57.1 to 36.5 ps, setup +16.8 ps, hold
+  +6.5 ps.
+- **Ingress: setup -58.1 to -17.5 ps** (eco-ing-skew, signoff-ing-6b,
+  SIGNOFF OPEN on that row alone). The ECO stage drives the launching
+  leaves of the failing update paths one tree level higher and delays
+  capturing leaves with room; what is left starts and ends at the seen
+  table's entries, whose leaves can't move either way.
+- **Port budgets** (specification, section 15.2) are derived again from
+  the shares measured on the routed top, checked against each
+  partition's own timing; one group (a bank's scan_in, on the hop from
+  the ingress to bank 3) can't meet both sides.
+- **Top** on the new partitions (top-6b): abstracts obstruct the whole
+  outline so that the trial and hand-off abstracts agree; the ECO stage
+  balances the clock groups again on the extracted wires, which took out
+  the 109 ps that the route stage's estimate had cost on bank 0's scan
+  hops; SIGNOFF OPEN on slew (3 pins), die area and the ingress.
+- Still open: flat timing (the ingress's setup, -15.9 ps flat, and five
+  port groups over the new budgets, flat-6b); the die area (three attempts
+  recorded); pin line-up (three checks); top slew, 3 pins on the sixth
+  pass's routing.
 
 | Item | State |
 |---|---|
@@ -54,11 +72,11 @@ with these edits yet; the release figures below stand until one does.
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, GDS, hand-off views, sign-off | SIGNOFF OPEN (release-68b9abc, as signoff-fff24d4): 0 router violations; setup +10.3 ps, hold +7.6 ps at FF; open on port skew (57.1 ps) and 8 scan_out port buffers (signoff/pending). Since the release: ECO run eco-bank-4 closes the port buffers and reads port skew 52.4 ps (runs/fifth-pass.rst) |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN (release-68b9abc, as signoff-1ba798b), open only on setup: 99.8 um wide, 0 router violations; setup -58.1 ps on 197 endpoints in the seen table; slew, port buffers and hold (+8.5 ps at FF) pass (signoff/pending) |
-| Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +7.9 ps at SS, hold +9.2 ps at FF after the ECO stage (release-68b9abc, as eco-fff24d4) |
-| Top: sign-off | SIGNOFF OPEN (release-68b9abc): setup +7.9 ps and hold +9.2 ps pass; open on slew (4 pins at SS, 17 before the ECO stage), die area and the partitions' state (signoff/pending). Since the release: ECO run eco-top-slew-2 leaves no pin over the slew limit (runs/fifth-pass.rst), so the slew row is taken out |
-| Flat timing at SS and FF, skew across the hierarchy | run (release-68b9abc, as flat-fff24d4): worst setup -53.7 ps (inside the ingress), worst hold +6.6 ps, every scan hop met, skew 90.5 and 69.7 ps; port budgets missed by most groups (signoff/pending) |
+| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending) |
+| Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
+| Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions |
+| Flat timing at SS and FF, skew across the hierarchy | run (flat-6b): worst setup -15.9 ps (inside the ingress), worst hold +2.5 ps, every scan hop met, skew 96.6 and 69.3 ps; against the budgets of the specification, section 15.2, three groups over at SS and two at FF (signoff/pending). The release run (release-68b9abc): -53.7 ps, +6.6 ps, most groups over the first budgets |
 | Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
 | Final floorplan and scan checks of the routed levels | pass at every level (release-68b9abc); the routed top with its partitions' netlists flushes every chain |
@@ -71,29 +89,34 @@ with these edits yet; the release figures below stand until one does.
 Each figure names the run that produced it; run names are in the run table
 (runs/runs.rst). release-68b9abc is the one run of make signoff from a clean
 checkout of commit 68b9abc that release 1.0 rests on (runs/release-1.0.rst);
-where an earlier run gave the same figure it is named beside it. Timing is at SS (setup) and FF (hold) in mode func with
-scan, clock gates, 5% OCV and 30 ps setup uncertainty. Figures that rest on
-the memories' typical-only views are estimates.
+where an earlier run gave the same figure it is named beside it. The sixth
+pass's runs (signoff-bank-6b, signoff-ing-6b, signoff-top-6b, flat-6b;
+runs/sixth-pass.rst) ran the changed flow stage by stage on copies of the
+release's databases, at the commit that records them, and are given beside
+the release's figures where they differ. Timing is at SS (setup) and FF
+(hold) in mode func with scan, clock gates, 5% OCV and 30 ps setup
+uncertainty. Figures that rest on the memories' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | bank routed: sign-off setup +10.3 ps at SS, hold +7.6 ps at FF | release-68b9abc (as signoff-fff24d4) |
-| | | ingress after the ECO stage: sign-off setup -58.1 ps at SS, hold +8.5 ps at FF | release-68b9abc (as signoff-1ba798b) |
-| | | top after the ECO stage: sign-off setup +7.9 ps at SS, hold +9.2 ps at FF; flat: -53.7 ps at SS, +6.6 ps at FF | release-68b9abc (as signoff-fff24d4, flat-fff24d4) |
+| Clock | 1.0 GHz at SS | bank: sign-off setup +16.8 ps at SS, hold +6.5 ps at FF (release: +10.3, +7.6) | signoff-bank-6b; release-68b9abc |
+| | | ingress after the ECO stage: sign-off setup -17.5 ps at SS, hold +2.5 ps at FF (release: -58.1, +8.5) | signoff-ing-6b; release-68b9abc |
+| | | top after the ECO stage: sign-off setup +11.9 ps at SS, hold +10.0 ps at FF (release: +7.9, +9.2); flat: -15.9 ps at SS, +2.5 ps at FF (release: -53.7, +6.6) | signoff-top-6b, flat-6b; release-68b9abc |
 | Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | release-68b9abc: signoff bench at every level and make gate-bench |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | release-68b9abc: signoff bench |
 | Cells, bank | 20,000 estimate | 24,032 routed (20,149 synthesized) | release-68b9abc (as route-2feb604) |
-| Cells, ingress | 25,000 estimate (32,000 corrected) | 42,480 after the ECO stage (32,705 synthesized) | release-68b9abc (as eco-1ba798b) |
+| Cells, ingress | 25,000 estimate (32,000 corrected) | 43,513 after the ECO stage (32,705 synthesized; release: 42,480) | signoff-ing-6b; release-68b9abc |
 | Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,598 after the ECO stage (4,917 synthesized) | release-68b9abc (as eco-fff24d4) |
 | Utilization | banks 52%, ingress 54% at start | bank 57.7% routed; ingress 45.4% routed and 45.5% after the ECO stage, at 99.8 um (54% at 78.6 um did not route, runs/third-pass.rst section 1) | route-2feb604; release-68b9abc |
 | Top outline | about 1.5 to 1, channels at most 10 um; die at most 66,500 um2 | 334.5 x 212.0 um (1.58), 70,906 um2, 8.064 um channels; the area goal is missed (signoff/pending) | floorplan, commit 2feb604; release-68b9abc |
 | SLVT share | at most 25% | bank 0.0%, ingress 0.1%, top own logic 0.6% routed | release-68b9abc (check-final) |
 | Scan | eight chains per partition | eight per level; flush of placed and routed netlists passes, the assembled top included | check-floorplan, scan-flush at 2feb604; scan-flush-final in release-68b9abc |
-| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 90.5 ps at SS, 69.7 ps at FF; bank alone 84.6 ps, ingress alone 43.5 ps (sign-off clock_skew) | release-68b9abc (as flat-fff24d4, signoff-fff24d4, signoff-1ba798b) |
-| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.523% (3.7 mV); top 0.683% (4.8 mV) | release-68b9abc (as signoff-fff24d4, signoff-1ba798b) |
-| Power | about 150 to 175 mW for the checker (estimate) | checker 151.7 mW on the workload; bank 28.4 mW, ingress 34.9 mW (estimates: typical-only macro views) | release-68b9abc (as signoff-fff24d4, signoff-1ba798b) |
+| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 96.6 ps at SS, 69.3 ps at FF (release: 90.5, 69.7); bank alone 84.2 ps, ingress alone 102.3 ps by the sign-off command's clock_skew, the latter by the ECO stage's intended skew (release: 84.6, 43.5) | flat-6b, signoff-bank-6b, signoff-ing-6b; release-68b9abc |
+| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.524% (3.7 mV); top 0.683% (4.8 mV) on VDD and 0.640% on VSS, map in runs/pictures/cck_top.ir.png | signoff-bank-6b, signoff-ing-6b, signoff-top-6b (the release: the same to 0.001%) |
+| Power | about 150 to 175 mW for the checker (estimate) | checker about 152 mW on the workload (the top's run counts 116.9 mW, leaving out the ingress, whose run is not PASS; the release counted 151.7 mW); bank 28.4 mW, ingress 35.2 mW (estimates: typical-only macro views) | signoff-top-6b, signoff-bank-6b, signoff-ing-6b; release-68b9abc |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301; passes in release-68b9abc |
-| Flat timing at SS and FF | boundary paths within budget | run; worst setup -53.7 ps inside the ingress, every scan hop met; most port groups use more than their budget (a bank's in_* 237 to 358 ps against 91) | release-68b9abc (as flat-fff24d4) |
+| Flat timing at SS and FF | boundary paths within budget | run; worst setup -15.9 ps inside the ingress, every scan hop met; against the budgets of the specification, section 15.2, ingress tp_* and ig_* and bank 3's scan_in over at SS, bank 1's vd_* and scan_out at FF (release: most groups over the first budgets) | flat-6b; release-68b9abc |
 
 ## Building and testing
 
@@ -135,7 +158,7 @@ and SHA-256, the commit it was built from and any working-tree change.
 | File | Contents |
 |---|---|
 | LEVEL.gds | layout; the top's holds the partitions' own GDS |
-| LEVEL.lef | abstract, with obstructions on routing and cut layers |
+| LEVEL.lef | abstract, with obstructions over the whole outline on the routing and cut layers that hold a shape |
 | LEVEL_SS.lib, _TT.lib, _FF.lib | timing model of each corner |
 | LEVEL.v, LEVEL.spef | routed netlist and its parasitics (one rule set serves every corner) |
 | LEVEL.func.sdc, LEVEL.shift.sdc | constraints of the two modes |
