@@ -45,6 +45,32 @@ foreach name $rams slice {0 1 2 3} {
 }
 
 cut_rows -halo_width_x $memory_halo -halo_width_y $memory_halo
+
+# No rows between the RAMs, or between a RAM and the north or south edge,
+# west of the RAMs' east halo: each such row is made again from there east.
+# With those rows the placer heaped the event inputs' port and hold buffers
+# between the RAMs (489 hold buffers and 133 port buffers between the RAMs of
+# slices 2 and 3 in one run), in 11 um of rows closed in on three sides, and
+# global routing overflowed on 75 g-cells around them.
+set units  [$block getDbUnitsPerMicron]
+set gap_x1 [expr {[[[$block findInst [lindex $rams 0]] getBBox] xMax] + round($memory_halo * $units)}]
+set trimmed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_x1 || [$box xMax] <= $gap_x1} continue
+    set site    [$row getSite]
+    set pitch   [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set skip    [expr {($gap_x1 - $x + $pitch - 1) / $pitch}]
+    set count   [expr {[$row getSiteCount] - $skip}]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set dir     [$row getDirection]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {$x + $skip * $pitch}] $y $orient $dir $count $pitch
+    incr trimmed
+}
+puts "rows trimmed west of the RAMs' east halo: $trimmed"
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $memory_halo -halo_width_y $memory_halo
 

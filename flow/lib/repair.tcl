@@ -10,6 +10,50 @@
 # leaves the port driving a long wire into logic.
 set port_buffer_cell BUFx4f_ASAP7_75t_R
 
+# A point in database units moved inward from the die edge nearest to it,
+# past any memory (with its halo) or hard placement blockage that it lies
+# on. A pin over a memory otherwise gets its buffer wherever the legaliser
+# finds the nearest free row, which for pins near a memory's end is the gap
+# between two memories: on the ingress the event inputs' buffers gathered
+# there and global routing overflowed around them.
+proc off_obstructions {x y} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set halo [expr {[info exists ::memory_halo] ? round($::memory_halo * $units) : 0}]
+    set step [expr {$units / 2}]
+    set sides [list [list [expr {$x - [$die xMin]}] east] [list [expr {[$die xMax] - $x}] west] \
+                    [list [expr {$y - [$die yMin]}] north] [list [expr {[$die yMax] - $y}] south]]
+    set inward [lindex [lsort -integer -index 0 $sides] 0 1]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set b [$inst getBBox]
+        lappend boxes [list [expr {[$b xMin] - $halo}] [expr {[$b yMin] - $halo}] [expr {[$b xMax] + $halo}] [expr {[$b yMax] + $halo}]]
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set b [$blockage getBBox]
+        lappend boxes [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set moved 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+            switch $inward {
+                east  { set x [expr {$x1 + $step}] }
+                west  { set x [expr {$x0 - $step}] }
+                north { set y [expr {$y1 + $step}] }
+                south { set y [expr {$y0 - $step}] }
+            }
+            set moved 1
+        }
+        if {!$moved} break
+    }
+    return [list $x $y]
+}
+
 proc buffer_ports_at_pins {directions} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -23,6 +67,7 @@ proc buffer_ports_at_pins {directions} {
         set box [[lindex [$bterm getBPins] 0] getBBox]
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $units)}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $units)}]
+        lassign [off_obstructions $x $y] x y
         set name port_buffer_[$bterm getName]
         set name [string map {[ _ ] _} $name]
         insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets -quiet [$net getName]] \
