@@ -13,24 +13,82 @@
 # are picked at 90% of the limit, since extraction of the rerouted nets read
 # up to two pins more than the estimates.
 set slew_limit 320
+# The split buffer drives the crossing of a partition on M7, whose thin
+# wire reads up to about 6 kohm: a strong low-Vt buffer
+set slew_buffer_cell BUFx12f_ASAP7_75t_L
 
-# Whether a point, in um, lies over a partition or a memory, or within 2 um
-# of one
-proc over_macro {x y} {
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set px [expr {round($x * $units)}]
-    set py [expr {round($y * $units)}]
-    set margin [expr {2 * $units}]
-    foreach inst [[ord::get_db_block] getInsts] {
+# Whether a point, in database units, lies on the top's own rows: inside
+# the core and off every partition and memory. A point within a channel
+# legalizes to that channel's rows.
+proc on_own_rows {px py} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+        return 0
+    }
+    foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        if {$px > [$box xMin] - $margin && $px < [$box xMax] + $margin
-            && $py > [$box yMin] - $margin && $py < [$box yMax] + $margin} {
-            return 1
+        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+            return 0
         }
     }
-    return 0
+    return 1
 }
+
+# The point on the top's own rows nearest to halfway along either L-shaped
+# path from the driver to the far loads' centre, in database units, or an
+# empty list. A wire that crosses a partition runs over it on M7 from one
+# channel or margin to the next, so the straight line's halfway point lies
+# over the partition, while one of the two paths runs half its length in a
+# channel.
+proc split_point {dx dy fx fy} {
+    set h [expr {abs($fx - $dx)}]
+    set v [expr {abs($fy - $dy)}]
+    set sx [expr {$fx >= $dx ? 1 : -1}]
+    set sy [expr {$fy >= $dy ? 1 : -1}]
+    set total [expr {$h + $v}]
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+        set d [expr {$fraction * $total}]
+        # Along x first, then along y
+        if {$d <= $h} {
+            set x1 [expr {$dx + $sx * $d}]; set y1 $dy
+        } else {
+            set x1 $fx; set y1 [expr {$dy + $sy * ($d - $h)}]
+        }
+        # Along y first, then along x
+        if {$d <= $v} {
+            set x2 $dx; set y2 [expr {$dy + $sy * $d}]
+        } else {
+            set x2 [expr {$dx + $sx * ($d - $v)}]; set y2 $fy
+        }
+        foreach {x y} [list $x1 $y1 $x2 $y2] {
+            if {[on_own_rows $x $y]} { return [list $x $y] }
+        }
+    }
+    return {}
+}
+
+# A point on the top's rows 1 um outside a partition's pin, on the side
+# that faces the loads, or an empty list
+proc beside_partition_pin {iterm fx fy} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set step $units
+    # The outline edge that the pin lies on
+    set edges [list \
+        [list [expr {abs($px - [$box xMin])}] [expr {[$box xMin] - $step}] $py] \
+        [list [expr {abs($px - [$box xMax])}] [expr {[$box xMax] + $step}] $py] \
+        [list [expr {abs($py - [$box yMin])}] $px [expr {[$box yMin] - $step}]] \
+        [list [expr {abs($py - [$box yMax])}] $px [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] - x y
+    if {[on_own_rows $x $y]} { return [list $x $y] }
+    return {}
+}
+
 proc buffer_far_loads {{fraction 0.9} {reach 25.0}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -49,6 +107,7 @@ proc buffer_far_loads {{fraction 0.9} {reach 25.0}} {
         set db_net [sta::sta_to_db_net $net]
         if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL"} continue
         set driver ""
+        set driver_iterm ""
         set loads {}
         foreach pin [get_pins -of_objects $net] {
             set iterm [sta::sta_to_db_pin $pin]
@@ -56,7 +115,7 @@ proc buffer_far_loads {{fraction 0.9} {reach 25.0}} {
             set box [$iterm getBBox]
             set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             switch [get_property $pin direction] {
-                output { set driver $xy }
+                output { set driver $xy; set driver_iterm $iterm }
                 input  { lappend loads [list $pin $xy] }
             }
         }
@@ -75,22 +134,32 @@ proc buffer_far_loads {{fraction 0.9} {reach 25.0}} {
             }
         }
         if {![llength $far]} continue
-        set mx [expr {($dx + $sx / double([llength $far])) / 2.0 / $units}]
-        set my [expr {($dy + $sy / double([llength $far])) / 2.0 / $units}]
-        # Halfway over a partition or a memory there is no row: the
-        # legaliser then puts the buffer in the next channel, beside the
-        # far loads, where it only adds a stage
-        if {[over_macro $mx $my]} {
-            utl::info FLW 96 [format "%s: halfway point (%.1f, %.1f) lies over a partition or memory; left to its driver." $name $mx $my]
+        set fx [expr {$sx / double([llength $far])}]
+        set fy [expr {$sy / double([llength $far])}]
+        # A partition's output pin drives the top's wire through the
+        # partition's own port cell, sized for the load of its budget
+        # (integration notes): the buffer then stands beside the pin and
+        # takes the wire. Any other driver gets it halfway along the wire.
+        if {[[[$driver_iterm getInst] getMaster] isBlock]} {
+            set point [beside_partition_pin $driver_iterm $fx $fy]
+            set where "beside the partition's pin"
+        } else {
+            set point [split_point $dx $dy $fx $fy]
+            set where "halfway"
+        }
+        if {![llength $point]} {
+            utl::info FLW 96 [format "%s: no point %s on the top's rows; left to its driver." $name $where]
             continue
         }
-        if {[catch {insert_buffer -buffer_cell $::port_buffer_cell -load_pins $far -location [list $mx $my] \
+        set mx [expr {[lindex $point 0] / double($units)}]
+        set my [expr {[lindex $point 1] / double($units)}]
+        if {[catch {insert_buffer -buffer_cell $::slew_buffer_cell -load_pins $far -location [list $mx $my] \
                         -buffer_name slew_buffer_[expr {$count + 1}] -net_name slew_net_[expr {$count + 1}]} message]} {
             utl::warn FLW 95 "$name: no buffer inserted ($message)."
             continue
         }
         incr count
-        utl::info FLW 93 [format "%s: buffer at (%.1f, %.1f) drives %d loads beyond %.0f um." $name $mx $my [llength $far] $reach]
+        utl::info FLW 93 [format "%s: buffer %s at (%.1f, %.1f) drives %d loads beyond %.0f um." $name $where $mx $my [llength $far] $reach]
     }
     global_connect
     utl::info FLW 94 "$count nets near the slew limit split by a buffer; [sta::max_slew_violation_count] pins over after."
