@@ -46,6 +46,12 @@ proc build_clock_tree {} {
 # drives four registers or more is cloned, at the same level of the tree,
 # until each copy's sinks span at most clock_leaf_span.
 set clock_leaf_span 30.0
+# A leaf of 19 registers within 26 um stood at its tree's branch point 25 to
+# 38 um from them in the bank built from a clean checkout (6081ce4), and
+# its wire read 88 ps of clock slew at TT at sign-off against 60 (19 pins
+# over). A leaf buffer that drives four registers or more and stands farther
+# than this from their centroid (Manhattan) is moved to it.
+set clock_leaf_reach 10.0
 
 proc sink_span {iterms} {
     set xs {}
@@ -78,6 +84,7 @@ proc split_wide_leaves {} {
         if {[string match clkbuf* [$inst getName]]} { lappend work $inst }
     }
     set clones 0
+    set moved 0
     while {[llength $work]} {
         set buffer [lindex $work end]
         set work [lrange $work 0 end-1]
@@ -93,7 +100,18 @@ proc split_wide_leaves {} {
         }
         if {$registers < 4} continue
         lassign [sink_span $sinks] width height
-        if {$width + $height <= $::clock_leaf_span} continue
+        if {$width + $height <= $::clock_leaf_span} {
+            # Behind a clock gate a leaf stands at its tree's branch point,
+            # not among its registers: it goes to their centroid
+            lassign [$buffer getLocation] bx by
+            lassign [centroid $sinks] cx cy
+            set units [$block getDbUnitsPerMicron]
+            if {(abs($bx - $cx) + abs($by - $cy)) / double($units) > $::clock_leaf_reach} {
+                $buffer setLocation $cx $cy
+                incr moved
+            }
+            continue
+        }
 
         # Halves along the longer side
         set axis [expr {$width >= $height ? 0 : 1}]
@@ -120,6 +138,7 @@ proc split_wide_leaves {} {
         lappend work $buffer $clone
     }
     utl::info FLW 44 "$clones clock leaf buffers cloned to keep their sinks within $::clock_leaf_span um."
+    utl::info FLW 45 "$moved clock leaf buffers moved to their sinks' centroid from over $::clock_leaf_reach um away."
 }
 
 # ----------------------------------------------------------------------------
