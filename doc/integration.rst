@@ -458,8 +458,13 @@ run from a clean checkout of the release (runs/release-1.0.rst), gave the
 same figures. The fifth and sixth passes (runs/fifth-pass.rst,
 runs/sixth-pass.rst) ran the changed flow stage by stage on copies of the
 release's databases, with whole sign-off runs at every level; their state
-is given beside each item. No make signoff from a clean checkout has run
-on that flow yet.
+is given beside each item. A make signoff from a clean checkout of
+6081ce4, the sixth pass's closing commit, did not rebuild the design: the
+ingress's route stage stopped at global route and the rebuilt bank failed
+clock slew (clean-6081ce4, runs/seventh-pass.rst). The seventh pass
+changed the flow at both causes and at the top's slew, judged by
+stage-by-stage runs; the ingress's setup from scratch stays open, and no
+make signoff from a clean checkout has run on that flow yet.
 
 .. table:: Open items
 
@@ -471,9 +476,15 @@ on that flow yet.
    bank       8 scan_out ports meet the chain-end latch with no buffer        release-68b9abc;
               (closed since by the ECO stage)                                 closed: eco-bank-4
    ingress    setup -58.1 ps at SS on 197 endpoints in the seen table (since  release-68b9abc;
-              -17.5 ps on 43, after the ECO stage's clock skew)               signoff-ing-6b
+              -17.5 ps on 43, after the ECO stage's clock skew, on the        signoff-ing-6b;
+              release's routing; from a clean checkout the route stage        gr8-rows, eco-ing-7
+              stops at -190.8 ps, and past that floor -112.9 ps setup and
+              -47.0 ps hold after the ECO stage)
+   bank       clock slew 103.1 ps at TT on 19 pins when rebuilt from a clean  clean-6081ce4;
+              checkout (since: no pin over 60 ps on the routed database)      bank8
    top        slew over 320 ps on 4 pins at SS, in both modes (0 on the       release-68b9abc;
-              release's routing after the ECO stage, 3 on the sixth pass's)   signoff-top-6b
+              release's routing after the ECO stage, 3 on the sixth pass's;   signoff-top-6b;
+              closed since: 0 with the split buffers on the top's rows)       closed: signoff-top-7
    top        die 70,906 um2 against 66,500 (ingress 99.8 um wide, not 78.6)  release-68b9abc
    top        the partitions are not signed off (since: the bank is, SIGNOFF  release-68b9abc;
               PASS; the ingress is open on setup)                             signoff-top-6b

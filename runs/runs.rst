@@ -87,7 +87,29 @@ views are estimates.
    top-6b           cck_top      ECO         +11.9     0.0       +10.0  n/a       0        n/a
    signoff-top-6b   cck_top      sign-off    +11.9     0.0       +10.0  n/a       0        82.7%
    flat-6b          all          flat STA    -15.9     -66.6     +2.5   n/a       n/a      n/a
+   clean-6081ce4    cck_bank     sign-off    +17.8     0.0       +4.3   n/a       0        n/a
+   clean-6081ce4    cck_ingress  global rt.  -460.8    -35,821   +6.8   336       n/a      42.9%
+   gr8-rows         cck_ingress  global rt.  -190.8    -18,037   +9.6   0         n/a      42.9%
+   gr8-round2       cck_ingress  global rt.  -190.3    n/a       +10.0  0         n/a      42.9%
+   route-ing-7      cck_ingress  detail rt.  -135.2    -12,472   +1.7   0         0        45.8%
+   eco-ing-7        cck_ingress  ECO         -112.9    -6,632    -47.0  n/a       0        46.0%
+   bank8            cck_bank     detail rt.  -16.1     -16.1     +2.1   0         0        n/a
+   eco-top-slew-4   cck_top      ECO         +12.3     n/a       +10.2  n/a       0        n/a
+   eco-top-slew-5   cck_top      ECO         +12.5     n/a       +9.4   n/a       0        n/a
+   signoff-top-7    cck_top      sign-off    +12.5     0.0       +9.4   n/a       0        n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+
+The seventh pass's runs (seventh-pass.rst): clean-6081ce4 is make
+signoff in a clean clone of 6081ce4 (the bank's row is its sign-off run,
+the ingress's its route stage, stopped at global route); gr8-rows,
+gr8-round2, route-ing-7 and eco-ing-7 ran the ingress's route and ECO
+stages from that run's synthesis and placement with the rows between the
+RAMs trimmed (route-ing-7 past the route stage's floor, in scratch);
+bank8 ran the bank from that run's placement with the clock leaves moved;
+eco-top-slew-4 and -5 are the top's ECO stage on top-6b's routed
+database, and signoff-top-7 the sign-off command on eco-top-slew-5. Their
+hold column is the worst of SS, TT and FF, and the global-route runs'
+utilization is the placed one.
 
 The sixth pass's runs (sixth-pass.rst) ran stage by stage on copies of
 the release's routed databases with the budgets of the specification,
@@ -160,3 +182,4 @@ from partitions without clock trees (section 3 of the placement record).
 * make signoff from a clean checkout and release 1.0: release-1.0.rst
 * ECO runs after the release (bank routed again whole, top slew buffers): fifth-pass.rst
 * Lockup latches, ingress clock skew, budgets from the routed floorplan, top on the new partitions: sixth-pass.rst
+* make signoff from a clean checkout of 6081ce4, rows between the trace RAMs, clock leaves, top slew buffers: seventh-pass.rst

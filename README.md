@@ -41,6 +41,30 @@ have changed the flow as follows; no make signoff from a clean checkout
 has run on it yet, so the release figures stand for the release and the
 figures named below for those runs.
 
+**The flow at 6081ce4 did not rebuild the design from a clean checkout**
+(clean-6081ce4, runs/seventh-pass.rst): the ingress's route stage stopped
+before detailed routing (336 overflowing edges between two trace RAMs,
+setup -460.8 ps at SS), and the bank, rebuilt from synthesis, failed its
+sign-off on clock slew (19 pins, 103.1 ps against 60). The sixth pass's
+SIGNOFF PASS of the bank and the ingress's -17.5 ps below were made by ECO
+runs on copies of the release's routed databases and are not what the
+flow gives from scratch. The seventh pass changed the flow at the causes,
+each judged by a stage-by-stage run from clean-6081ce4's synthesis:
+
+- The ingress has no rows between its trace RAMs (its global route: 0
+  overflowing edges in 3.6 min). Its setup is not met from scratch: -190.8
+  ps at SS after the route stage's repair, so the stage stops at its -100
+  ps floor (gr8-rows); a detailed route past that floor in a scratch run
+  gave 0 violations and -135.2 ps (route-ing-7).
+- Clock leaves behind the clock gates move to their registers' centroid:
+  the bank's routed database reads no register clock pin over 60 ps
+  (19 before; bank8).
+- The top's far-load split buffers stand on its own rows along the wire's
+  path and are BUFx12f: on the sixth pass's routed top the slew check
+  passes, 0 pins over (signoff-top-7), and its pending row is gone.
+
+No make signoff from a clean checkout has run on these changes.
+
 - **Bank: SIGNOFF PASS** (signoff-bank-6b, whole run on the ECO run
   eco-bank-5). The ECO stage buffers the eight scan_out ports, moves the
   leaves of the late port registers, the chain-end lockup latches
@@ -63,8 +87,9 @@ figures named below for those runs.
   hops; SIGNOFF OPEN on slew (3 pins), die area and the ingress.
 - Still open: flat timing (the ingress's setup, -15.9 ps flat, and five
   port groups over the new budgets, flat-6b); the die area (three attempts
-  recorded); pin line-up (three checks); top slew, 3 pins on the sixth
-  pass's routing.
+  recorded); pin line-up (three checks); the ingress's setup from a
+  clean checkout (above); top slew, 3 pins on the sixth pass's routing,
+  closed by the seventh pass's ECO edit (signoff-top-7).
 
 | Item | State |
 |---|---|
@@ -72,15 +97,15 @@ figures named below for those runs.
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending) |
+| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Rebuilt from a clean checkout of 6081ce4: SIGNOFF FAIL on clock slew, 19 pins (clean-6081ce4); with the leaves moved, no register clock pin over 60 ps on the routed database (bank8, runs/seventh-pass.rst, section 4) |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). **Not reproduced from a clean checkout**: the route stage stops at global route, -190.8 ps after repair (gr8-rows); past that floor in scratch, -112.9 ps setup and -47.0 ps hold after the ECO stage (eco-ing-7, runs/seventh-pass.rst, section 3) |
 | Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
-| Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions |
+| Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions. On the seventh pass's ECO edit (signoff-top-7, on top-6b's routing): slew passes (0 pins, worst 285.7 ps), setup +12.5 ps, hold +9.4 ps |
 | Flat timing at SS and FF, skew across the hierarchy | run (flat-6b): worst setup -15.9 ps (inside the ingress), worst hold +2.5 ps, every scan hop met, skew 96.6 and 69.3 ps; against the budgets of the specification, section 15.2, three groups over at SS and two at FF (signoff/pending). The release run (release-68b9abc): -53.7 ps, +6.6 ps, most groups over the first budgets |
 | Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
 | Final floorplan and scan checks of the routed levels | pass at every level (release-68b9abc); the routed top with its partitions' netlists flushes every chain |
-| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows (flat timing, pin assignment); every flow figure equals the stage-by-stage runs' |
+| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows (flat timing, pin assignment); every flow figure equals the stage-by-stage runs'. Run at 6081ce4 (clean-6081ce4, runs/seventh-pass.rst): failed, the ingress's route stage stopped and the bank failed clock slew; not run on the seventh pass's changes |
 | Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest (built from the clean checkout at 68b9abc), doc/integration.rst |
 | Release 1.0 | tagged v1.0 on the commit that records the release run; not signed off: `signoff run --release` ends SIGNOFF FAIL at every level on the open items (runs/release-1.0.rst) |
 
