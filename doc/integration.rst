@@ -481,7 +481,8 @@ make signoff from a clean checkout has run on that flow yet.
               stops at -190.8 ps, and past that floor -112.9 ps setup and
               -47.0 ps hold after the ECO stage)
    bank       clock slew 103.1 ps at TT on 19 pins when rebuilt from a clean  clean-6081ce4;
-              checkout (since: no pin over 60 ps on the routed database)      bank8
+              checkout (since: 48.7 ps, 0 pins; setup then -3.3 ps on one     bank8-so
+              path)
    top        slew over 320 ps on 4 pins at SS, in both modes (0 on the       release-68b9abc;
               release's routing after the ECO stage, 3 on the sixth pass's;   signoff-top-6b;
               closed since: 0 with the split buffers on the top's rows)       closed: signoff-top-7

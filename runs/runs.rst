@@ -94,6 +94,8 @@ views are estimates.
    route-ing-7      cck_ingress  detail rt.  -135.2    -12,472   +1.7   0         0        45.8%
    eco-ing-7        cck_ingress  ECO         -112.9    -6,632    -47.0  n/a       0        46.0%
    bank8            cck_bank     detail rt.  -16.1     -16.1     +2.1   0         0        n/a
+   bank8            cck_bank     ECO         -3.3      -3.3      +9.4   n/a       0        n/a
+   bank8-so         cck_bank     sign-off    -3.3      -3.3      +9.4   n/a       n/a      n/a
    eco-top-slew-4   cck_top      ECO         +12.3     n/a       +10.2  n/a       0        n/a
    eco-top-slew-5   cck_top      ECO         +12.5     n/a       +9.4   n/a       0        n/a
    signoff-top-7    cck_top      sign-off    +12.5     0.0       +9.4   n/a       0        n/a
@@ -105,7 +107,9 @@ the ingress's its route stage, stopped at global route); gr8-rows,
 gr8-round2, route-ing-7 and eco-ing-7 ran the ingress's route and ECO
 stages from that run's synthesis and placement with the rows between the
 RAMs trimmed (route-ing-7 past the route stage's floor, in scratch);
-bank8 ran the bank from that run's placement with the clock leaves moved;
+bank8 ran the bank from that run's placement with the clock leaves moved,
+and bank8-so is the sign-off command's clocks, slack and electrical groups
+alone on its final database;
 eco-top-slew-4 and -5 are the top's ECO stage on top-6b's routed
 database, and signoff-top-7 the sign-off command on eco-top-slew-5. Their
 hold column is the worst of SS, TT and FF, and the global-route runs'

@@ -190,6 +190,25 @@ stage's extraction (slew at the worst corner, the memories' clock pins
 left out, as the sign-off check counts them) read 19 pins over 60 ps,
 worst 105.7 ps at load_e9[30]/CLK, before the change and none after.
 
+The ECO stage on bank8's routed database (4 threads; its whole reroute
+took 142.4 min and ended with 0 violations; 42 cells new or changed, 79
+nets) read setup -3.3 ps on one endpoint and hold +9.4 ps at FF after
+extraction. ``signoff run signoff/cck_bank.toml --only
+clocks,slack,electrical`` on its final database (bank8-so, own folder, 12
+threads):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 69 s
+   FAIL  slack        35 of 36 items passed, 70 s
+           fail setup/func/SS: -0.003289 ns (at least 0), load_e7[18]$_DFF_P_/QN to field_e8[139]$_DFF_P_/D; 1 of 9796 endpoints miss, by 0.003289 ns in all
+   PASS  clocks       10 of 10 items passed, 182 s
+
+Clock slew at TT is 48.7 ps with no pin over 60 (103.1 ps and 19 pins in
+clean-6081ce4), port skew 33.1 ps at SS. The bank from scratch now misses
+setup by 3.3 ps on one path; one attempt, open. The other sign-off
+groups were not run on this database.
+
 5 Top: slew buffers on the crossings of a bank
 ==============================================
 

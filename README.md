@@ -57,8 +57,10 @@ each judged by a stage-by-stage run from clean-6081ce4's synthesis:
   ps floor (gr8-rows); a detailed route past that floor in a scratch run
   gave 0 violations and -135.2 ps (route-ing-7).
 - Clock leaves behind the clock gates move to their registers' centroid:
-  the bank's routed database reads no register clock pin over 60 ps
-  (19 before; bank8).
+  the bank rebuilt with them passes the sign-off clock check (48.7 ps
+  at TT, 0 pins over; 103.1 ps and 19 pins before) and misses setup by
+  3.3 ps on one path after its ECO stage (bank8-so, clocks, slack and
+  electrical groups only).
 - The top's far-load split buffers stand on its own rows along the wire's
   path and are BUFx12f: on the sixth pass's routed top the slew check
   passes, 0 pins over (signoff-top-7), and its pending row is gone.
@@ -97,7 +99,7 @@ No make signoff from a clean checkout has run on these changes.
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Rebuilt from a clean checkout of 6081ce4: SIGNOFF FAIL on clock slew, 19 pins (clean-6081ce4); with the leaves moved, no register clock pin over 60 ps on the routed database (bank8, runs/seventh-pass.rst, section 4) |
+| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Rebuilt from a clean checkout of 6081ce4: SIGNOFF FAIL on clock slew, 19 pins (clean-6081ce4); with the leaves moved, the clock check passes (48.7 ps, 0 pins) and setup misses by 3.3 ps on one path (bank8-so, runs/seventh-pass.rst, section 4) |
 | Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). **Not reproduced from a clean checkout**: the route stage stops at global route, -190.8 ps after repair (gr8-rows); past that floor in scratch, -112.9 ps setup and -47.0 ps hold after the ECO stage (eco-ing-7, runs/seventh-pass.rst, section 3) |
 | Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
 | Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions. On the seventh pass's ECO edit (signoff-top-7, on top-6b's routing): slew passes (0 pins, worst 285.7 ps), setup +12.5 ps, hold +9.4 ps |
