@@ -101,7 +101,46 @@ proc repair_hold {margin percent} {
     set buffers [get_cells -quiet port_buffer_*]
     if {[llength $buffers]} { unset_dont_touch $buffers }
     repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    mend_hold_endpoints
     if {[llength $buffers]} { set_dont_touch $buffers }
+}
+
+# repair_timing -hold can leave a few endpoints (RSZ-0064): on the ingress
+# with the E4 registers at their drivers, one scan input at -12.2 ps after
+# 294 were repaired, and the route stage stops at -10. Each endpoint still
+# failing hold at any corner, with setup to spare, gets a buffer at its own
+# pin, for up to three rounds.
+set hold_mend_cell       BUFx2_ASAP7_75t_R
+set hold_mend_setup_room 30
+
+proc mend_hold_endpoints {{rounds 3}} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [dict create]
+        foreach corner $::corners {
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+                              -group_path_count 200 -endpoint_path_count 1] {
+                dict set pins [get_full_name [get_property $path endpoint]] 1
+            }
+        }
+        if {![dict size $pins]} { return }
+        set count 0
+        foreach name [dict keys $pins] {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            if {[get_property $pin slack_max] < $::hold_mend_setup_room} continue
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            set buffer hold_mend_${round}_[incr count]
+            insert_buffer -buffer_cell $::hold_mend_cell -load_pins [list $pin] \
+                -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+        }
+        utl::info FLW 111 "Hold mend round $round: [dict size $pins] endpoints failing, $count buffered at their pins."
+        if {!$count} { return }
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -54,7 +54,8 @@ proc route_globally {} {
     }
     pin_access
     # The router writes no report when nothing overflows
-    file delete -force $::out_dir/route_congestion.rpt $::out_dir/route_congestion_repair.rpt
+    file delete -force $::out_dir/route_congestion.rpt $::out_dir/route_congestion_repair.rpt \
+        $::out_dir/route_congestion_first.rpt
     global_route -congestion_report_file $::out_dir/route_congestion.rpt -verbose -allow_congestion \
         -congestion_iterations $::route_congestion_iterations
     check_overflow route_congestion.rpt
@@ -73,8 +74,16 @@ proc route_overflow {report} {
     return $count
 }
 
-proc check_overflow {report} {
-    set count [route_overflow $report]
+# The router keeps the report file named by the session's first
+# global_route: an incremental route writes there, not to the file that its
+# own -congestion_report_file names. Every report named is counted, and the
+# caller deletes them beforehand.
+proc check_overflow {reports} {
+    set count 0
+    foreach report $reports {
+        incr count [route_overflow $report]
+    }
+    set report [join $reports " and "]
     utl::info FLW 31 "Global route: $count overflowing g-cells in $report."
     if {$count > $::route_overflow_limit} {
         save_stage global_route
@@ -96,9 +105,13 @@ proc repair_routed {} {
     repair_hold 10 10
     global_route -start_incremental
     detailed_placement
+    if {[file exists $::out_dir/route_congestion.rpt]} {
+        file rename -force $::out_dir/route_congestion.rpt $::out_dir/route_congestion_first.rpt
+    }
+    file delete -force $::out_dir/route_congestion_repair.rpt
     global_route -end_incremental -allow_congestion -congestion_iterations $::route_congestion_iterations \
         -congestion_report_file $::out_dir/route_congestion_repair.rpt
-    check_overflow route_congestion_repair.rpt
+    check_overflow {route_congestion.rpt route_congestion_repair.rpt}
     global_connect
     estimate_parasitics -global_routing
 }

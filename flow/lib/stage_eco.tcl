@@ -278,14 +278,19 @@ proc strengthen_slew_drivers {{rounds 3}} {
     }
 }
 
+# Sizing works to a margin, because the detailed route after the edits
+# moves slack: the bank rebuilt on the moved clock leaves read +6.3 ps on
+# the edited estimates and -3.3 ps extracted again (bank8)
+set eco_setup_margin 15
+
 proc repair_setup_by_sizing {} {
     set slvt [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use $slvt
-    repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,vt_swap"
-    if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::eco_setup_margin -sequence "sizeup,swap,vt_swap"
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::eco_setup_margin} {
         unset_dont_use $slvt
         set_dont_use [get_lib_cells $::placement_dont_use]
-        repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,vt_swap"
+        repair_timing -setup -setup_margin $::eco_setup_margin -sequence "sizeup,swap,vt_swap"
     }
 }
 
