@@ -464,7 +464,12 @@ ingress's route stage stopped at global route and the rebuilt bank failed
 clock slew (clean-6081ce4, runs/seventh-pass.rst). The seventh pass
 changed the flow at both causes and at the top's slew, judged by
 stage-by-stage runs; the ingress's setup from scratch stays open, and no
-make signoff from a clean checkout has run on that flow yet.
+make signoff from a clean checkout has run on that flow yet. The eighth
+pass (runs/eighth-pass.rst) fixed the route stage's overflow gate after
+repair, placed the ingress's E4 row and diagonal registers at their
+drivers and mended the hold endpoints that repair leaves; the ingress's
+route stage from scratch still stops at its floor (-161.2 ps after repair
+at global route, ing-e40db7a).
 
 .. table:: Open items
 
@@ -477,9 +482,10 @@ make signoff from a clean checkout has run on that flow yet.
               (closed since by the ECO stage)                                 closed: eco-bank-4
    ingress    setup -58.1 ps at SS on 197 endpoints in the seen table (since  release-68b9abc;
               -17.5 ps on 43, after the ECO stage's clock skew, on the        signoff-ing-6b;
-              release's routing; from a clean checkout the route stage        gr8-rows, eco-ing-7
-              stops at -190.8 ps, and past that floor -112.9 ps setup and
-              -47.0 ps hold after the ECO stage)
+              release's routing; from a clean checkout the route stage        gr8-rows, eco-ing-7;
+              stops at -190.8 ps, and past that floor -112.9 ps setup and     ing-e40db7a
+              -47.0 ps hold after the ECO stage; with the E4 registers at
+              their drivers it stops at -161.2 ps)
    bank       clock slew 103.1 ps at TT on 19 pins when rebuilt from a clean  clean-6081ce4;
               checkout (since: 48.7 ps, 0 pins; setup then -3.3 ps on one     bank8-so
               path)

@@ -99,7 +99,30 @@ views are estimates.
    eco-top-slew-4   cck_top      ECO         +12.3     n/a       +10.2  n/a       0        n/a
    eco-top-slew-5   cck_top      ECO         +12.5     n/a       +9.4   n/a       0        n/a
    signoff-top-7    cck_top      sign-off    +12.5     0.0       +9.4   n/a       0        n/a
+   gr8-steps        cck_ingress  global rt.  -190.8    -18,037   +9.6   30        n/a      42.9%
+   a0-gr            cck_ingress  global rt.  -394.8    -23,175   +9.3   41        n/a      42.9%
+   a1-gr            cck_ingress  global rt.  -95.4     -10,314   -11.5  7         n/a      43.1%
+   a0-full          cck_ingress  global rt.  -282.9    -23,979   -75.3  0         n/a      42.9%
+   a1-full          cck_ingress  global rt.  -152.5    -21,066   -83.5  0         n/a      43.1%
+   ing-e40db7a      cck_ingress  global rt.  -161.2    -18,234   +7.2   6         n/a      43.1%
+   e1-sizing        cck_ingress  global rt.  -105.0    -33,256   +4.1   7         n/a      43.1%
+   e4-iter0         cck_ingress  global rt.  -161.2    -18,234   +7.2   6         n/a      43.1%
+   f5-critical      cck_ingress  global rt.  -161.2    -18,234   +7.2   6         n/a      43.1%
+   ing-e40db7a-pst  cck_ingress  detail rt.  -168.3    -15,449   +2.9   n/a       0        46.2%
+   p1-norout        cck_ingress  global rt.  n/a       n/a       n/a    n/a       n/a      n/a
+   bank9-eco        cck_bank     ECO         -4.6      n/a       +9.4   n/a       0        n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+
+The eighth pass's runs (eighth-pass.rst) are the ingress's route stage
+and variants of it, judged at global route after repair: gr8-steps ran the
+stage step by step on gr8-rows's clock-tree database; a0-gr and a1-gr ran
+it from a build of ea68894 without and with the E4 registers at their
+drivers (4 threads for the route stage), a0-full and a1-full with a whole
+global route after repair; ing-e40db7a is make at e40db7a (7 threads),
+stopped at the stage's floor, and e1-sizing and e4-iter0 are variants of
+its repair on the same database, f5-critical of both its global routes; ing-e40db7a-pst (ing-e40db7a-past in the record) is its route stage past the floor in scratch, p1-norout a placement without the routability mode whose first global route was stopped after 66 min, and bank9-eco the ECO stage with a 15 ps sizing margin on bank8's routed database. Their overflow column counts the
+congestion report of the route after repair, and their hold column is
+the worst of SS, TT and FF.
 
 The seventh pass's runs (seventh-pass.rst): clean-6081ce4 is make
 signoff in a clean clone of 6081ce4 (the bank's row is its sign-off run,
@@ -187,3 +210,4 @@ from partitions without clock trees (section 3 of the placement record).
 * ECO runs after the release (bank routed again whole, top slew buffers): fifth-pass.rst
 * Lockup latches, ingress clock skew, budgets from the routed floorplan, top on the new partitions: sixth-pass.rst
 * make signoff from a clean checkout of 6081ce4, rows between the trace RAMs, clock leaves, top slew buffers: seventh-pass.rst
+* the ingress's repair at global route, E4 registers at their drivers, hold mend, overflow gate, ECO sizing margin: eighth-pass.rst

@@ -278,10 +278,12 @@ proc strengthen_slew_drivers {{rounds 3}} {
     }
 }
 
-# Sizing works to a margin, because the detailed route after the edits
+# Sizing can work to a margin over 0 ps. The detailed route after the edits
 # moves slack: the bank rebuilt on the moved clock leaves read +6.3 ps on
-# the edited estimates and -3.3 ps extracted again (bank8)
-set eco_setup_margin 15
+# the edited estimates and -3.3 ps extracted again (bank8); sized to 15 ps
+# it read +22.3 and -4.6 ps (bank9-eco), so the margin gained nothing there
+# and is 0.
+set eco_setup_margin 0
 
 proc repair_setup_by_sizing {} {
     set slvt [get_lib_cells *_ASAP7_75t_SL]

@@ -67,6 +67,24 @@ each judged by a stage-by-stage run from clean-6081ce4's synthesis:
 
 No make signoff from a clean checkout has run on these changes.
 
+The eighth pass (runs/eighth-pass.rst) measured why the ingress's repair
+at global route reads 0.0 ps in its own estimate and -190.8 ps once the
+repaired nets are routed again: the incremental route takes repair
+buffers' long nets round the seen table (123.7 to 373.4 um), and the
+overflow gate after it read a report that the router never writes. The
+flow now reads the report that is written, places the ingress's E4 row
+and diagonal registers at the cells that drive them (-95.4 ps after
+repair at global route against -394.8 ps without, a1-gr and a0-gr),
+buffers at its pin each hold endpoint that repair leaves, and sizes in
+the ECO stage to a 15 ps margin. Built at e40db7a with the partitions'
+7 threads, the ingress's route stage still stops at its floor, -161.2 ps
+after repair (ing-e40db7a), so the ingress's setup from scratch stays
+open. Past that floor, in a scratch run, detailed routing gave 0
+violations and -168.3 ps (ing-e40db7a-past). On the bank, ECO sizing to a
+15 ps margin read -4.6 ps after the whole reroute (bank9-eco, against
+-3.3 ps in bank8) and was set back to 0. No make signoff from a clean
+checkout has run on these changes.
+
 - **Bank: SIGNOFF PASS** (signoff-bank-6b, whole run on the ECO run
   eco-bank-5). The ECO stage buffers the eight scan_out ports, moves the
   leaves of the late port registers, the chain-end lockup latches
@@ -99,8 +117,8 @@ No make signoff from a clean checkout has run on these changes.
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Rebuilt from a clean checkout of 6081ce4: SIGNOFF FAIL on clock slew, 19 pins (clean-6081ce4); with the leaves moved, the clock check passes (48.7 ps, 0 pins) and setup misses by 3.3 ps on one path (bank8-so, runs/seventh-pass.rst, section 4) |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). **Not reproduced from a clean checkout**: the route stage stops at global route, -190.8 ps after repair (gr8-rows); past that floor in scratch, -112.9 ps setup and -47.0 ps hold after the ECO stage (eco-ing-7, runs/seventh-pass.rst, section 3) |
+| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Rebuilt from a clean checkout of 6081ce4: SIGNOFF FAIL on clock slew, 19 pins (clean-6081ce4); with the leaves moved, the clock check passes (48.7 ps, 0 pins) and setup misses by 3.3 ps on one path (bank8-so, runs/seventh-pass.rst, section 4); ECO sizing to a 15 ps margin gave -4.6 ps (bank9-eco, runs/eighth-pass.rst, section 4) |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). **Not reproduced from a clean checkout**: the route stage stops at global route, -190.8 ps after repair (gr8-rows); past that floor in scratch, -112.9 ps setup and -47.0 ps hold after the ECO stage (eco-ing-7, runs/seventh-pass.rst, section 3); with the E4 registers at their drivers (e40db7a) the stage stops at -161.2 ps (ing-e40db7a, runs/eighth-pass.rst, section 3) |
 | Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
 | Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions. On the seventh pass's ECO edit (signoff-top-7, on top-6b's routing): slew passes (0 pins, worst 285.7 ps), setup +12.5 ps, hold +9.4 ps |
 | Flat timing at SS and FF, skew across the hierarchy | run (flat-6b): worst setup -15.9 ps (inside the ingress), worst hold +2.5 ps, every scan hop met, skew 96.6 and 69.3 ps; against the budgets of the specification, section 15.2, three groups over at SS and two at FF (signoff/pending). The release run (release-68b9abc): -53.7 ps, +6.6 ps, most groups over the first budgets |
