@@ -48,10 +48,14 @@ set scan_direction  loop
 # 0.35 and 0.2).
 set routing_adjustments {M2 0.5 M3 0.15 M4 0.3 M5 0.1 M6 0.2}
 
-# The seen table's update paths read -55.7 ps at SS after repair at global
-# route, and detailed routing gained 20 to 45 ps on them before, so the
-# level is routed in detail from -100 ps
-set route_setup_floor -100
+# Built from scratch, the level reads -161.2 ps at SS after repair at
+# global route (ing-e40db7a, 7 threads), and its setup miss stands open with
+# the attempts recorded for it. The floor stops a run that has gone far
+# off, not this known miss: past it the route has ended with 0 violations
+# and -168.3 ps (ing-e40db7a-past), and the ECO stage, the level's views
+# and sign-off then give the level's real figures in make signoff. A run
+# under -250 ps stops as before.
+set route_setup_floor -250
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -296,6 +296,45 @@ proc repair_setup_by_sizing {} {
     }
 }
 
+# Setup left after the reroute is taken by threshold swaps alone, with the
+# extracted wires loaded. A cell's RVT, LVT and SLVT views have the same
+# pins and outline and differ only in their implant layers, so a swap keeps
+# every routed wire as it is, and the slack read after it is the one that
+# extraction gives. The bank rebuilt from a clean checkout read -4.6 ps on
+# one path after the stage's reroute (bank9-eco); one swap of that path's
+# launching register to SLVT read +9.9 ps with hold unchanged at +9.4 ps
+# (vt-bank9). The swaps work to eco_swap_margin over 0 ps. The global
+# router is opened around them, since a swap in a session without it stops
+# OpenROAD in the router's callback (signal 11 in addDirtyNet).
+set eco_swap_margin 5
+
+proc swap_vt_on_routed_wires {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before $inst [$inst getMaster]
+    }
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use [get_lib_cells $::placement_dont_use]
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $::eco_swap_margin -sequence "vt_swap"
+    unset_case_analysis [get_ports scan_en]
+    global_route -end_incremental -allow_congestion
+    set swaps 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before $inst]} continue
+        set old [dict get $before $inst]
+        set new [$inst getMaster]
+        if {$old eq $new} continue
+        if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+            utl::error FLW 112 "Threshold swap changed [$inst getName]'s outline ([$old getName] to [$new getName])."
+        }
+        incr swaps
+    }
+    utl::info FLW 113 "$swaps cells swapped to a faster threshold on the routed wires."
+    return $swaps
+}
+
 # Worst slacks, in ps, with scan_en held at 0 as in mode func
 proc eco_slacks {} {
     set_case_analysis 0 [get_ports scan_en]
@@ -416,6 +455,12 @@ save_stage eco
 # Reports
 # ----------------------------------------------------------------------------
 extract_corners eco
+set slacks_routed [eco_slacks]
+set swaps 0
+if {[lindex $slacks_routed 0] < $eco_swap_margin} {
+    set swaps [swap_vt_on_routed_wires]
+    if {$swaps} { save_stage eco }
+}
 report_stage eco
 report_corners eco
 set slacks_after [eco_slacks]
@@ -429,7 +474,9 @@ puts $channel "route_minutes      [format %.1f $route_minutes]"
 puts $channel "route_violations   $violations"
 puts $channel "setup_hold_before  $slacks_before (routed parasitics)"
 puts $channel "setup_hold_edited  $slacks_edited (estimates on the changed nets)"
-puts $channel "setup_hold_after   $slacks_after (extracted again)"
+puts $channel "setup_hold_routed  $slacks_routed (extracted again)"
+puts $channel "vt_swaps           $swaps (on the extracted wires, routing unchanged)"
+puts $channel "setup_hold_after   $slacks_after (extracted, after the swaps)"
 puts $channel "slew_pins          $slew_before before, $slew_edited after the edits, [sta::max_slew_violation_count] extracted again"
 puts $channel "unbuffered_outputs [llength [unbuffered_output_ports]]"
 close $channel
