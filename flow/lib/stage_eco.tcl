@@ -299,40 +299,56 @@ proc repair_setup_by_sizing {} {
 # Setup left after the reroute is taken by threshold swaps alone, with the
 # extracted wires loaded. A cell's RVT, LVT and SLVT views have the same
 # pins and outline and differ only in their implant layers, so a swap keeps
-# every routed wire as it is, and the slack read after it is the one that
+# every routed wire valid, and the slack read after it is the one that
 # extraction gives. The bank rebuilt from a clean checkout read -4.6 ps on
 # one path after the stage's reroute (bank9-eco); one swap of that path's
 # launching register to SLVT read +9.9 ps with hold unchanged at +9.4 ps
-# (vt-bank9). The swaps work to eco_swap_margin over 0 ps. The global
-# router is opened around them, since a swap in a session without it stops
-# OpenROAD in the router's callback (signal 11 in addDirtyNet).
+# (vt-bank9). The swaps work to eco_swap_margin over 0 ps.
+#
+# This session only chooses the swaps: a swap here goes through the global
+# router's callback, which stops OpenROAD when no global route is open
+# (signal 11 in addDirtyNet) and takes the wires off the swapped cell's nets
+# when one is (five nets unrouted for one register on the bank, clean-bfa13b3).
+# The swaps are written to eco_vt_swaps.txt and applied to the saved
+# database by flow/lib/vt_swap.py, in a database that no router watches,
+# which checks outlines, pins and the count of unrouted nets.
 set eco_swap_margin 5
 
-proc swap_vt_on_routed_wires {} {
+proc choose_vt_swaps {file} {
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set before $inst [$inst getMaster]
+        dict set before [$inst getName] [[$inst getMaster] getName]
     }
     global_route -start_incremental
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     set_dont_use [get_lib_cells $::placement_dont_use]
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $::eco_swap_margin -sequence "vt_swap"
+    repair_timing -setup -setup_margin $::eco_swap_margin -sequence "vt_swap" -skip_pin_swap
     unset_case_analysis [get_ports scan_en]
-    global_route -end_incremental -allow_congestion
+    set channel [open $file w]
     set swaps 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $before $inst]} continue
-        set old [dict get $before $inst]
-        set new [$inst getMaster]
-        if {$old eq $new} continue
-        if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-            utl::error FLW 112 "Threshold swap changed [$inst getName]'s outline ([$old getName] to [$new getName])."
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            close $channel
+            utl::error FLW 112 "Threshold swaps added $name."
         }
+        set master [[$inst getMaster] getName]
+        if {$master eq [dict get $before $name]} continue
+        puts $channel "$name $master"
         incr swaps
     }
-    utl::info FLW 113 "$swaps cells swapped to a faster threshold on the routed wires."
+    close $channel
+    utl::info FLW 113 "$swaps cells to swap to a faster threshold on the routed wires."
     return $swaps
+}
+
+proc apply_vt_swaps {file} {
+    set odb $::out_dir/eco.odb
+    if {[catch {exec openroad -python -exit -no_init $::flow_dir/lib/vt_swap.py $odb $file $odb 2>@1} message]} {
+        utl::error FLW 114 "Threshold swaps not applied: $message"
+    }
+    puts [lindex [split [string trim $message] \n] end]
 }
 
 # Worst slacks, in ps, with scan_en held at 0 as in mode func
@@ -457,9 +473,10 @@ save_stage eco
 extract_corners eco
 set slacks_routed [eco_slacks]
 set swaps 0
+file delete -force $out_dir/eco_vt_swaps.txt
 if {[lindex $slacks_routed 0] < $eco_swap_margin} {
-    set swaps [swap_vt_on_routed_wires]
-    if {$swaps} { save_stage eco }
+    set swaps [choose_vt_swaps $out_dir/eco_vt_swaps.txt]
+    if {$swaps} { apply_vt_swaps $out_dir/eco_vt_swaps.txt }
 }
 report_stage eco
 report_corners eco
