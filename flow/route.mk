@@ -41,11 +41,11 @@ $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.digest
 # routed again
 $(FLOW_BUILD)/$(1)/eco.digest: $(FLOW_BUILD)/$(1)/route.odb $$($(1)_HANDOFF_VIEWS) FORCE
 	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$(filter-out FORCE,$$^) constraints/$(1).func.sdc \
-	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_eco.tcl) \
+	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_eco.tcl vt_swap.py) \
 	    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl
 
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.digest
-	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) ECO_LOG=$$(@D)/eco.log \
+	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) ECO_LOG=$$(@D)/eco.log OPENROAD=$(OPENROAD) \
 	    $(OPENROAD) -exit -no_init -log $$(@D)/eco.log $(FLOW_DIR)/lib/stage_eco.tcl
 
 $(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco.odb FORCE

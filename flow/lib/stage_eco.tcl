@@ -17,24 +17,61 @@ source $flow_dir/lib/route.tcl
 # ----------------------------------------------------------------------------
 # Cells before and after the edits
 # ----------------------------------------------------------------------------
+# A cell's master, place and orientation, and the net on each of its pins
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+
 proc cell_snapshot {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        dict set cells [$inst getName] [cell_state $inst]
     }
     return $cells
 }
 
+# Cells new, resized or moved: these are placed again
 proc changed_cells {before} {
     set changed {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name]
-            || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            || [lrange [dict get $before $name] 0 2] ne [lrange [cell_state $inst] 0 2]} {
             lappend changed $inst
         }
     }
     return $changed
+}
+
+# Nets on the pins of cells that stay in place but have a pin on another
+# net, as a new buffer's loads do, or a cell whose input pins setup repair
+# swapped (its "swap" move changes no master, place or orientation): the
+# old and the new net of each such pin
+proc rewired_nets {before} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        set old [dict get $before $name]
+        set new [cell_state $inst]
+        if {[lrange $old 0 2] ne [lrange $new 0 2]} continue
+        foreach old_net [lindex $old 3] new_net [lindex $new 3] {
+            if {$old_net eq $new_net} continue
+            foreach net_name [list $old_net $new_net] {
+                if {$net_name eq ""} continue
+                set net [$block findNet $net_name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                dict set nets $net 1
+            }
+        }
+    }
+    return [dict keys $nets]
 }
 
 # Cells that the edits removed
@@ -345,7 +382,8 @@ proc choose_vt_swaps {file} {
 
 proc apply_vt_swaps {file} {
     set odb $::out_dir/eco.odb
-    if {[catch {exec openroad -python -exit -no_init $::flow_dir/lib/vt_swap.py $odb $file $odb 2>@1} message]} {
+    set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+    if {[catch {exec $openroad -python -exit -no_init $::flow_dir/lib/vt_swap.py $odb $file $odb 2>@1} message]} {
         utl::error FLW 114 "Threshold swaps not applied: $message"
     }
     puts [lindex [split [string trim $message] \n] end]
@@ -415,7 +453,9 @@ if {![llength $changed] && !$removed} {
     exit
 }
 place_changed_cells $changed
-set touched [touched_nets $changed]
+set rewired [rewired_nets $before]
+set touched [lsort -unique [concat [touched_nets $changed] $rewired]]
+utl::info FLW 115 "[llength $touched] nets routed again, [llength $rewired] of them on pins of cells left in place."
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
