@@ -48,14 +48,20 @@ set scan_direction  loop
 # 0.35 and 0.2).
 set routing_adjustments {M2 0.5 M3 0.15 M4 0.3 M5 0.1 M6 0.2}
 
-# Built from scratch, the level reads -161.2 ps at SS after repair at
-# global route (ing-e40db7a, 7 threads), and its setup miss stands open with
-# the attempts recorded for it. The floor stops a run that has gone far
-# off, not this known miss: past it the route has ended with 0 violations
-# and -168.3 ps (ing-e40db7a-past), and the ECO stage, the level's views
-# and sign-off then give the level's real figures in make signoff. A run
-# under -250 ps stops as before.
-set route_setup_floor -250
+# The first global route's extra iterations take the critical multi-pin
+# nets that cross the seen table round it: on the worst paths before repair
+# the global routes were 1.65 times the nets' half-perimeters, and 3.5 to
+# 4.6 times on the worst (a 9-pin buffer net on 57 of the 300 worst
+# endpoints, 93.9 um across, routed in 325.5 um; gr9-nets). With 5 extra
+# iterations in place of 50 the router leaves 103 g-cells one track over,
+# setup reads -93.1 ps before repair and -30.0 ps after it, against -322.4
+# and -161.2 ps, the same at 4 and 7 threads (it9, it9-7), and the detailed
+# router cleared the 138 over after repair: 0 violations, -69.4 ps
+# (it9-route). The overflow limit is raised for that, and the floor stops
+# a run that has gone far off.
+set route_congestion_iterations 5
+set route_overflow_limit        300
+set route_setup_floor           -100
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -366,12 +366,10 @@ proc choose_vt_swaps {file} {
     set swaps 0
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name]} {
-            close $channel
-            utl::error FLW 112 "Threshold swaps added $name."
-        }
         set master [[$inst getMaster] getName]
-        if {$master eq [dict get $before $name]} continue
+        # a cell that the swaps added is written too, and vt_swap.py, which
+        # finds no such cell in the saved database, refuses the list
+        if {[dict exists $before $name] && $master eq [dict get $before $name]} continue
         puts $channel "$name $master"
         incr swaps
     }
