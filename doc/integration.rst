@@ -468,8 +468,13 @@ make signoff from a clean checkout has run on that flow yet. The eighth
 pass (runs/eighth-pass.rst) fixed the route stage's overflow gate after
 repair, placed the ingress's E4 row and diagonal registers at their
 drivers and mended the hold endpoints that repair leaves; the ingress's
-route stage from scratch still stops at its floor (-161.2 ps after repair
-at global route, ing-e40db7a).
+route stage from scratch still stopped at its floor (-161.2 ps after
+repair at global route, ing-e40db7a). The ninth pass
+(runs/ninth-pass.rst) takes setup left after the ECO stage's reroute by
+threshold swaps that keep every routed wire, and gives the ingress's first
+global route 5 extra iterations rather than 50, after which its route
+stage reads -30.0 ps after repair and -69.4 ps routed with 0 violations
+(it9); a make signoff from a clean checkout of that flow has not run.
 
 .. table:: Open items
 

@@ -111,7 +111,32 @@ views are estimates.
    ing-e40db7a-pst  cck_ingress  detail rt.  -168.3    -15,449   +2.9   n/a       0        46.2%
    p1-norout        cck_ingress  global rt.  n/a       n/a       n/a    n/a       n/a      n/a
    bank9-eco        cck_bank     ECO         -4.6      n/a       +9.4   n/a       0        n/a
+   clean-bfa13b3    cck_bank     detail rt.  -16.1     -16.1     +2.1   0         0        n/a
+   clean-bfa13b3    cck_bank     ECO         +8.7      0.0       +9.4   n/a       0        n/a
+   clean-bfa13b3    cck_bank     final       +8.7      0.0       -4.0   n/a       n/a      n/a
+   vt-bank9         cck_bank     ECO         +9.9      0.0       +9.4   n/a       n/a      n/a
+   vt-bank9b        cck_bank     final       +9.9      0.0       +9.4   n/a       n/a      n/a
+   gr9-nets         cck_ingress  global rt.  -322.4    -35,295   -55.5  0         n/a      43.1%
+   it9              cck_ingress  global rt.  -30.0     -89.0     +10.3  138       n/a      43.1%
+   it9-7            cck_ingress  global rt.  -30.0     -89.0     +10.3  138       n/a      43.1%
+   it9-route        cck_ingress  detail rt.  -69.4     -4,332    +3.4   n/a       0        46%
+   bank10-eco       cck_bank     ECO         +8.7      0.0       +9.4   n/a       0        n/a
+   bank10-so        cck_bank     sign-off    +8.7      0.0       +9.4   n/a       n/a      n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+
+The ninth pass's runs (ninth-pass.rst): clean-bfa13b3 is make signoff
+in a clean clone of bfa13b3, stopped after the ingress's route stage was
+killed for memory; its bank rows are the route, the ECO stage with the
+threshold swap in its first form and the final stage's extraction, which
+read the wires that form took off. vt-bank9 and vt-bank9b are the swaps
+on bank9-eco's database, in the first form and as the stage now applies
+them, the latter through the final stage. gr9-nets is the ingress's first
+global route on ing-e40db7a's clock-tree database, before repair (2
+threads); it9 and it9-7 the route stage with 5 extra iterations at 4 and 7
+threads, after repair, and it9-route it9's detailed route. bank10-eco is
+the ECO stage as changed on clean-bfa13b3's routed bank, and bank10-so the
+sign-off command's clocks, slack and electrical groups alone on its final
+database. Hold is the worst of SS, TT and FF.
 
 The eighth pass's runs (eighth-pass.rst) are the ingress's route stage
 and variants of it, judged at global route after repair: gr8-steps ran the
@@ -211,3 +236,4 @@ from partitions without clock trees (section 3 of the placement record).
 * Lockup latches, ingress clock skew, budgets from the routed floorplan, top on the new partitions: sixth-pass.rst
 * make signoff from a clean checkout of 6081ce4, rows between the trace RAMs, clock leaves, top slew buffers: seventh-pass.rst
 * the ingress's repair at global route, E4 registers at their drivers, hold mend, overflow gate, ECO sizing margin: eighth-pass.rst
+* threshold swaps on the routed wires, make signoff at bfa13b3 stopped, the ingress's first global route with 5 extra iterations: ninth-pass.rst

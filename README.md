@@ -35,81 +35,50 @@ margins and channels but not on one track. The RTL is frozen at commit
 fa4693e (specification, section 19); its simulation-only assertions have
 since been qualified by reset, with the synthesized netlists unchanged.
 
-Since the release, two passes of stage-by-stage runs on copies of the
-release's routed databases (runs/fifth-pass.rst, runs/sixth-pass.rst)
-have changed the flow as follows; no make signoff from a clean checkout
-has run on it yet, so the release figures stand for the release and the
-figures named below for those runs.
+Since the release, six passes of runs (runs/fifth-pass.rst to
+runs/ninth-pass.rst) have changed the flow. The earlier passes worked on
+copies of the release's routed databases; from the seventh on, each level
+is built from scratch by the committed flow, since the flow at 6081ce4 did
+not rebuild the design from a clean checkout (clean-6081ce4). No run of
+`make signoff` from a clean checkout has finished since the release: the
+one at bfa13b3 was stopped when the ingress's detailed route was killed
+for memory, with a scratch route of this pass beside it
+(clean-bfa13b3, runs/ninth-pass.rst, section 3), and the flow has changed
+since. Where each level stands, built from scratch:
 
-**The flow at 6081ce4 did not rebuild the design from a clean checkout**
-(clean-6081ce4, runs/seventh-pass.rst): the ingress's route stage stopped
-before detailed routing (336 overflowing edges between two trace RAMs,
-setup -460.8 ps at SS), and the bank, rebuilt from synthesis, failed its
-sign-off on clock slew (19 pins, 103.1 ps against 60). The sixth pass's
-SIGNOFF PASS of the bank and the ingress's -17.5 ps below were made by ECO
-runs on copies of the release's routed databases and are not what the
-flow gives from scratch. The seventh pass changed the flow at the causes,
-each judged by a stage-by-stage run from clean-6081ce4's synthesis:
+- **Bank**: built from scratch by make at bfa13b3 (clean-bfa13b3) and taken through the
+  ECO stage as it now stands, it meets setup and hold at sign-off: +8.7 ps
+  at SS and +9.4 ps at FF, with the clocks, slack and electrical groups
+  passing (bank10-so, runs/ninth-pass.rst, section 5); the other groups
+  were not run on that database. Its one failing path after the ECO
+  stage's reroute (-3.3 ps) is taken by one threshold swap. The whole
+  SIGNOFF PASS of the bank (signoff-bank-6b) is on a copy of the
+  release's routing.
+- **Ingress**: the route stage with 5 extra iterations in its first global route reads
+  -30.0 ps after repair and -69.4 ps routed, 0 violations, hold +3.4 ps
+  (it9, it9-route); its ECO stage on that route had not finished at this
+  commit. Setup is open (signoff/pending); the best sign-off figure,
+  -17.5 ps, is on a copy of the release's routing (signoff-ing-6b).
+- **Top**: not built again since the sixth pass; on the sixth pass's
+  partitions its flow closes setup and hold (+11.9 and +10.0 ps, top-6b),
+  and sign-off is open on die area and the ingress's state only, slew
+  having closed on the seventh pass's ECO edit (signoff-top-7).
+- Still open: the ingress's setup (above); flat timing (-15.9 ps inside
+  the ingress and five port groups over the budgets on the sixth pass's
+  levels, flat-6b); the die area (three attempts recorded); pins that
+  face each other across the top's margins and channels but not on one
+  track; and a run of make signoff from a clean checkout of the current
+  flow.
 
-- The ingress has no rows between its trace RAMs (its global route: 0
-  overflowing edges in 3.6 min). Its setup is not met from scratch: -190.8
-  ps at SS after the route stage's repair, so the stage stops at its -100
-  ps floor (gr8-rows); a detailed route past that floor in a scratch run
-  gave 0 violations and -135.2 ps (route-ing-7).
-- Clock leaves behind the clock gates move to their registers' centroid:
-  the bank rebuilt with them passes the sign-off clock check (48.7 ps
-  at TT, 0 pins over; 103.1 ps and 19 pins before) and misses setup by
-  3.3 ps on one path after its ECO stage (bank8-so, clocks, slack and
-  electrical groups only).
-- The top's far-load split buffers stand on its own rows along the wire's
-  path and are BUFx12f: on the sixth pass's routed top the slew check
-  passes, 0 pins over (signoff-top-7), and its pending row is gone.
-
-No make signoff from a clean checkout has run on these changes.
-
-The eighth pass (runs/eighth-pass.rst) measured why the ingress's repair
-at global route reads 0.0 ps in its own estimate and -190.8 ps once the
-repaired nets are routed again: the incremental route takes repair
-buffers' long nets round the seen table (123.7 to 373.4 um), and the
-overflow gate after it read a report that the router never writes. The
-flow now reads the report that is written, places the ingress's E4 row
-and diagonal registers at the cells that drive them (-95.4 ps after
-repair at global route against -394.8 ps without, a1-gr and a0-gr),
-buffers at its pin each hold endpoint that repair leaves, and sizes in
-the ECO stage to a 15 ps margin. Built at e40db7a with the partitions'
-7 threads, the ingress's route stage still stops at its floor, -161.2 ps
-after repair (ing-e40db7a), so the ingress's setup from scratch stays
-open. Past that floor, in a scratch run, detailed routing gave 0
-violations and -168.3 ps (ing-e40db7a-past). On the bank, ECO sizing to a
-15 ps margin read -4.6 ps after the whole reroute (bank9-eco, against
--3.3 ps in bank8) and was set back to 0. No make signoff from a clean
-checkout has run on these changes.
-
-- **Bank: SIGNOFF PASS** (signoff-bank-6b, whole run on the ECO run
-  eco-bank-5). The ECO stage buffers the eight scan_out ports, moves the
-  leaves of the late port registers, the chain-end lockup latches
-  measured at their falling edge among them, and routes the whole bank
-  again on its guides: port skew 57.1 to 36.5 ps, setup +16.8 ps, hold
-  +6.5 ps.
-- **Ingress: setup -58.1 to -17.5 ps** (eco-ing-skew, signoff-ing-6b,
-  SIGNOFF OPEN on that row alone). The ECO stage drives the launching
-  leaves of the failing update paths one tree level higher and delays
-  capturing leaves with room; what is left starts and ends at the seen
-  table's entries, whose leaves can't move either way.
-- **Port budgets** (specification, section 15.2) are derived again from
-  the shares measured on the routed top, checked against each
-  partition's own timing; one group (a bank's scan_in, on the hop from
-  the ingress to bank 3) can't meet both sides.
-- **Top** on the new partitions (top-6b): abstracts obstruct the whole
-  outline so that the trial and hand-off abstracts agree; the ECO stage
-  balances the clock groups again on the extracted wires, which took out
-  the 109 ps that the route stage's estimate had cost on bank 0's scan
-  hops; SIGNOFF OPEN on slew (3 pins), die area and the ingress.
-- Still open: flat timing (the ingress's setup, -15.9 ps flat, and five
-  port groups over the new budgets, flat-6b); the die area (three attempts
-  recorded); pin line-up (three checks); the ingress's setup from a
-  clean checkout (above); top slew, 3 pins on the sixth pass's routing,
-  closed by the seventh pass's ECO edit (signoff-top-7).
+The ninth pass (runs/ninth-pass.rst) found two things that change how a
+level closes. Setup left after the ECO stage's reroute is now taken by
+swapping cells on the failing paths to a faster threshold, which keeps
+every routed wire, so the slack read after it is the one that
+extraction gives (the bank: -4.6 to +9.9 ps with one swap, vt-bank9b). And the
+ingress's first global route took its critical multi-pin nets round the
+seen table in its extra iterations; with 5 iterations rather than 50, its
+route stage reads -30.0 ps after repair rather than -161.2, and -69.4 ps
+routed with 0 violations rather than -168.3 (it9).
 
 | Item | State |
 |---|---|
@@ -117,15 +86,15 @@ checkout has run on these changes.
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Rebuilt from a clean checkout of 6081ce4: SIGNOFF FAIL on clock slew, 19 pins (clean-6081ce4); with the leaves moved, the clock check passes (48.7 ps, 0 pins) and setup misses by 3.3 ps on one path (bank8-so, runs/seventh-pass.rst, section 4); ECO sizing to a 15 ps margin gave -4.6 ps (bank9-eco, runs/eighth-pass.rst, section 4) |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). **Not reproduced from a clean checkout**: the route stage stops at global route, -190.8 ps after repair (gr8-rows); past that floor in scratch, -112.9 ps setup and -47.0 ps hold after the ECO stage (eco-ing-7, runs/seventh-pass.rst, section 3); with the E4 registers at their drivers (e40db7a) the stage stops at -161.2 ps (ing-e40db7a, runs/eighth-pass.rst, section 3) |
+| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Built from scratch at bfa13b3 (clean-bfa13b3) with the ECO stage as changed since: setup +8.7 ps, hold +9.4 ps at FF, and the sign-off command's clocks, slack and electrical groups pass (bank10-so, runs/ninth-pass.rst, section 5); the other groups not run on it |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). From scratch: the route stage stopped at its floor, -161.2 ps after repair (ing-e40db7a, runs/eighth-pass.rst); with 5 extra iterations in the first global route, -30.0 ps after repair and -69.4 ps routed with 0 violations (it9, it9-route, runs/ninth-pass.rst, section 4); its ECO stage on that route not finished at this commit |
 | Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
 | Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions. On the seventh pass's ECO edit (signoff-top-7, on top-6b's routing): slew passes (0 pins, worst 285.7 ps), setup +12.5 ps, hold +9.4 ps |
 | Flat timing at SS and FF, skew across the hierarchy | run (flat-6b): worst setup -15.9 ps (inside the ingress), worst hold +2.5 ps, every scan hop met, skew 96.6 and 69.3 ps; against the budgets of the specification, section 15.2, three groups over at SS and two at FF (signoff/pending). The release run (release-68b9abc): -53.7 ps, +6.6 ps, most groups over the first budgets |
 | Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
 | Final floorplan and scan checks of the routed levels | pass at every level (release-68b9abc); the routed top with its partitions' netlists flushes every chain |
-| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows (flat timing, pin assignment); every flow figure equals the stage-by-stage runs'. Run at 6081ce4 (clean-6081ce4, runs/seventh-pass.rst): failed, the ingress's route stage stopped and the bank failed clock slew; not run on the seventh pass's changes |
+| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows (flat timing, pin assignment); every flow figure equals the stage-by-stage runs'. Run at 6081ce4 (clean-6081ce4, runs/seventh-pass.rst): failed, the ingress's route stage stopped and the bank failed clock slew. Run at bfa13b3 (clean-bfa13b3, runs/ninth-pass.rst, section 3): stopped, the ingress's detailed route killed for memory with a scratch route beside it; not run on the flow since |
 | Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest (built from the clean checkout at 68b9abc), doc/integration.rst |
 | Release 1.0 | tagged v1.0 on the commit that records the release run; not signed off: `signoff run --release` ends SIGNOFF FAIL at every level on the open items (runs/release-1.0.rst) |
 
@@ -145,8 +114,8 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | bank: sign-off setup +16.8 ps at SS, hold +6.5 ps at FF (release: +10.3, +7.6) | signoff-bank-6b; release-68b9abc |
-| | | ingress after the ECO stage: sign-off setup -17.5 ps at SS, hold +2.5 ps at FF (release: -58.1, +8.5) | signoff-ing-6b; release-68b9abc |
+| Clock | 1.0 GHz at SS | bank: sign-off setup +16.8 ps at SS, hold +6.5 ps at FF (release: +10.3, +7.6); built from scratch, +8.7 and +9.4 ps (slack group alone) | signoff-bank-6b; release-68b9abc; bank10-so |
+| | | ingress after the ECO stage: sign-off setup -17.5 ps at SS, hold +2.5 ps at FF (release: -58.1, +8.5); built from scratch, routed, before the ECO stage: -69.4 ps and +3.4 ps (flow figures) | signoff-ing-6b; release-68b9abc; it9-route |
 | | | top after the ECO stage: sign-off setup +11.9 ps at SS, hold +10.0 ps at FF (release: +7.9, +9.2); flat: -15.9 ps at SS, +2.5 ps at FF (release: -53.7, +6.6) | signoff-top-6b, flat-6b; release-68b9abc |
 | Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | release-68b9abc: signoff bench at every level and make gate-bench |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | release-68b9abc: signoff bench |
@@ -181,7 +150,7 @@ so CI leaves it out and `make signoff` covers the top.
 | `make bench` | the testbench's runs in Verilator (`make bench-64` at BANK_LINES = 64) |
 | `make model` | the two Murphi models (needs `rumur`, outside CI) |
 | `make LEVEL-place` | synthesis, floorplan and placement of a level (also `-synth`, `-floorplan`) |
-| `make LEVEL-cts`, `-route`, `-eco`, `-final` | clock tree, routing, the ECO stage on the routed database (the level's edits in flow/LEVEL/eco.tcl; the ingress and the top route only the touched nets again, the bank every net on its guides), and GDS with netlist and parasitics |
+| `make LEVEL-cts`, `-route`, `-eco`, `-final` | clock tree, routing, the ECO stage on the routed database (the level's edits in flow/LEVEL/eco.tcl; the ingress and the top route only the touched nets again, the bank every net on its guides; setup left after that is taken by threshold swaps that keep every wire, applied by flow/lib/vt_swap.py), and GDS with netlist and parasitics |
 | `make LEVEL-handoff-views` | hand-off LEF and Liberty per corner, one session a corner, written without input drivers |
 | `make handoff`, `handoff-selftest` | the hand-off folder (below); each view is checked against the database it came from and the top's GDS for empty or undefined cells. Its bad input is a GDS with an empty and an undefined cell |
 | `make pin-assignment`, `pin-assignment-selftest` | pin tables of every level from the routed databases, checked for edges, the four R0 bank instances of one abstract, and pins that face each other on one track. Its bad inputs mirror a bank, add a second bank abstract and move pins |
@@ -219,7 +188,9 @@ Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`. `make deps` installs the Debian packages `rumur`, for the
 models, and `tcl`, whose `tclsh` reads the outline for
 `scripts/power_sources.py`. Build output goes to `build/`, which is never
-committed.
+committed. A detailed route of the ingress takes up to 22 GB and one of the
+bank up to 12 GB; make signoff runs the two side by side, and on a machine
+of 47 GB a third route beside them was killed for memory (clean-bfa13b3).
 
 Two things seen of the command are worth knowing. The top's ir and power
 checks take each partition's power from that partition's own sign-off
