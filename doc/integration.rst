@@ -474,7 +474,9 @@ repair at global route, ing-e40db7a). The ninth pass
 threshold swaps that keep every routed wire, and gives the ingress's first
 global route 5 extra iterations rather than 50, after which its route
 stage reads -30.0 ps after repair and -69.4 ps routed with 0 violations
-(it9); a make signoff from a clean checkout of that flow has not run.
+(it9); its ECO stage on that route stopped in a whole reroute with 7,764
+violations (ieco-it9), and a make signoff from a clean checkout of that
+flow has not run.
 
 .. table:: Open items
 

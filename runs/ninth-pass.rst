@@ -267,6 +267,32 @@ changed, 1,008 nets to route again, 352 of them on pins of cells left in
 place). Its detailed route of those nets stopped on a pin without an
 access point (DRT-1231); the stage found no pin named in the router's
 message or its log, and took every wire off for a whole reroute on the
-guides (FLW-0091). That reroute had not finished when this record was
-written; its figures are not given here. That the stage could not read
-the pins from the message is a weakness of its fallback, not worked on.
+guides (FLW-0091). That reroute did not converge: 34,156 violations after
+its first pass, 7,857 after the fifth, and 7,764 from the ninth pass to
+the 64th, so the stage stopped and kept its database as eco_failed.odb:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin tp_timestamp\[6\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0091] Detailed route stopped (DRT-1231); wires of all 43333 nets removed, attempt 2 routes the whole level on its guides.
+   [ERROR FLW-0083] ECO routing left 7764 violations, 0 unrouted nets and 0 antenna violations; database kept as eco_failed.odb.
+
+The violations are shorts (3,559), end-of-line keep-outs (2,508), metal
+spacing (742) and cut spacing (560), on M3 (2,945), M2 (1,718), M4
+(1,473) and M5 (925), and lie between y = 40 and 140 um, most at 100 to
+120 um: the seen table's region and the middle channel's edge where the
+first route left its edges one track over. The route stage's own
+detailed route of the same nets ended clean (it9-route), on guides from
+global routes with the level's layer adjustments; the ECO stage's global
+route takes every layer's full capacity (adjustments 0), and a whole
+reroute on those guides packs the table's region past what the detailed
+router clears. Two weaknesses follow, neither worked on in this pass:
+
+* the stage did not find the pin that its first route stopped on, though
+  the router printed it: the pin is read from the error's message and the
+  stage's log, and neither held the line when it was read (the log is
+  written in blocks), so the stage went straight to the whole reroute;
+* the whole reroute does not suit the ingress with this route stage:
+  built from scratch at 2c6c758, the ingress meets the same route stage
+  and the same fallback, so make signoff at that commit is not expected
+  to complete the ingress (not run).

@@ -122,6 +122,7 @@ views are estimates.
    it9-route        cck_ingress  detail rt.  -69.4     -4,332    +3.4   n/a       0        46%
    bank10-eco       cck_bank     ECO         +8.7      0.0       +9.4   n/a       0        n/a
    bank10-so        cck_bank     sign-off    +8.7      0.0       +9.4   n/a       n/a      n/a
+   ieco-it9         cck_ingress  ECO         n/a       n/a       n/a    0         7,764    n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
 
 The ninth pass's runs (ninth-pass.rst): clean-bfa13b3 is make signoff
@@ -136,7 +137,8 @@ threads); it9 and it9-7 the route stage with 5 extra iterations at 4 and 7
 threads, after repair, and it9-route it9's detailed route. bank10-eco is
 the ECO stage as changed on clean-bfa13b3's routed bank, and bank10-so the
 sign-off command's clocks, slack and electrical groups alone on its final
-database. Hold is the worst of SS, TT and FF.
+database; ieco-it9 is the ECO stage on it9's routed database, whose whole
+reroute stopped with the router's count of violations given. Hold is the worst of SS, TT and FF.
 
 The eighth pass's runs (eighth-pass.rst) are the ingress's route stage
 and variants of it, judged at global route after repair: gr8-steps ran the

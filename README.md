@@ -56,8 +56,9 @@ since. Where each level stands, built from scratch:
   release's routing.
 - **Ingress**: the route stage with 5 extra iterations in its first global route reads
   -30.0 ps after repair and -69.4 ps routed, 0 violations, hold +3.4 ps
-  (it9, it9-route); its ECO stage on that route had not finished at this
-  commit. Setup is open (signoff/pending); the best sign-off figure,
+  (it9, it9-route); its ECO stage on that route fell back to a whole
+  reroute, which stopped with 7,764 violations (ieco-it9), so the ingress
+  is not yet built to GDS by this flow from scratch. Setup is open (signoff/pending); the best sign-off figure,
   -17.5 ps, is on a copy of the release's routing (signoff-ing-6b).
 - **Top**: not built again since the sixth pass; on the sixth pass's
   partitions its flow closes setup and hold (+11.9 and +10.0 ps, top-6b),
@@ -67,8 +68,8 @@ since. Where each level stands, built from scratch:
   the ingress and five port groups over the budgets on the sixth pass's
   levels, flat-6b); the die area (three attempts recorded); pins that
   face each other across the top's margins and channels but not on one
-  track; and a run of make signoff from a clean checkout of the current
-  flow.
+  track; the ingress's ECO stage after the changed route stage (above);
+  and a run of make signoff from a clean checkout of the current flow.
 
 The ninth pass (runs/ninth-pass.rst) found two things that change how a
 level closes. Setup left after the ECO stage's reroute is now taken by
@@ -87,7 +88,7 @@ routed with 0 violations rather than -168.3 (it9).
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
 | Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Built from scratch at bfa13b3 (clean-bfa13b3) with the ECO stage as changed since: setup +8.7 ps, hold +9.4 ps at FF, and the sign-off command's clocks, slack and electrical groups pass (bank10-so, runs/ninth-pass.rst, section 5); the other groups not run on it |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). From scratch: the route stage stopped at its floor, -161.2 ps after repair (ing-e40db7a, runs/eighth-pass.rst); with 5 extra iterations in the first global route, -30.0 ps after repair and -69.4 ps routed with 0 violations (it9, it9-route, runs/ninth-pass.rst, section 4); its ECO stage on that route not finished at this commit |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). From scratch: the route stage stopped at its floor, -161.2 ps after repair (ing-e40db7a, runs/eighth-pass.rst); with 5 extra iterations in the first global route, -30.0 ps after repair and -69.4 ps routed with 0 violations (it9, it9-route, runs/ninth-pass.rst, section 4); its ECO stage on that route fell back to a whole reroute, which stopped with 7,764 violations (ieco-it9, section 5) |
 | Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
 | Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions. On the seventh pass's ECO edit (signoff-top-7, on top-6b's routing): slew passes (0 pins, worst 285.7 ps), setup +12.5 ps, hold +9.4 ps |
 | Flat timing at SS and FF, skew across the hierarchy | run (flat-6b): worst setup -15.9 ps (inside the ingress), worst hold +2.5 ps, every scan hop met, skew 96.6 and 69.3 ps; against the budgets of the specification, section 15.2, three groups over at SS and two at FF (signoff/pending). The release run (release-68b9abc): -53.7 ps, +6.6 ps, most groups over the first budgets |
