@@ -35,7 +35,7 @@ margins and channels but not on one track. The RTL is frozen at commit
 fa4693e (specification, section 19); its simulation-only assertions have
 since been qualified by reset, with the synthesized netlists unchanged.
 
-Since the release, six passes of runs (runs/fifth-pass.rst to
+Since the release, five passes of runs (runs/fifth-pass.rst to
 runs/ninth-pass.rst) have changed the flow. The earlier passes worked on
 copies of the release's routed databases; from the seventh on, each level
 is built from scratch by the committed flow, since the flow at 6081ce4 did
