@@ -45,7 +45,7 @@ $(FLOW_BUILD)/$(1)/eco.digest: $(FLOW_BUILD)/$(1)/route.odb $$($(1)_HANDOFF_VIEW
 	    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl
 
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.digest
-	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) ECO_LOG=$$(@D)/eco.log OPENROAD=$(OPENROAD) \
+	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) OPENROAD=$(OPENROAD) \
 	    $(OPENROAD) -exit -no_init -log $$(@D)/eco.log $(FLOW_DIR)/lib/stage_eco.tcl
 
 $(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco.odb FORCE

@@ -119,17 +119,27 @@ proc touched_nets {changed} {
 }
 
 # Pins that the detailed router found without an access point (DRT-1231),
-# from its error message and the stage's log (which the router may not yet
-# have flushed)
-proc pins_without_access {message} {
-    set text $message
-    if {[info exists ::env(ECO_LOG)] && [file readable $::env(ECO_LOG)]} {
-        set channel [open $::env(ECO_LOG)]
-        append text \n [read $channel]
-        close $channel
-    }
+# read from the router's own output of that attempt
+proc pins_without_access {text} {
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $text]
     return [lsort -unique [lmap {match pin} $pins { set pin }]]
+}
+
+# One detailed route, its messages written to a file of their own and then
+# copied into the stage's log, so that an error's lines can be read back
+# whole (the stage's log is written through a buffer). Returns the catch
+# code; the messages are left in the caller's variable.
+proc eco_detailed_route {log_file options text_var} {
+    upvar 1 $text_var text
+    utl::redirectFileBegin $log_file
+    set code [catch {detailed_route {*}$options} message]
+    utl::redirectFileEnd
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    puts -nonewline $text
+    if {$code} { puts "detailed route stopped: $message" }
+    return $code
 }
 
 # Wires of every signal and clock net, so that the router lays them all
@@ -472,22 +482,25 @@ set start [clock seconds]
 # taken off and the router lays the whole level again on its guides (a
 # whole detailed route, about as long as the route stage's).
 set cleared {}
+set whole 0
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1} message]} {
+    if {![eco_detailed_route $out_dir/eco_route_$attempt.log \
+              [list -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1] text]} {
         break
     }
-    if {$attempt >= 3} {
-        utl::error FLW 88 "Detailed route stopped ($message) after $attempt attempts."
+    if {$attempt >= 5 || $whole} {
+        utl::error FLW 88 "Detailed route stopped after $attempt attempts (eco_route_$attempt.log)."
     }
-    set pins [pins_without_access $message]
+    set pins [pins_without_access $text]
     set new_pins [lmap pin $pins { expr {$pin in $cleared ? [continue] : $pin} }]
-    if {$attempt == 1 && [llength $new_pins]} {
+    if {[llength $new_pins]} {
         set count [clear_around_pins $new_pins 2.0]
         lappend cleared {*}$new_pins
-        utl::warn FLW 89 "Detailed route stopped on [llength $new_pins] pins without access; wires of $count nets around them removed, attempt [expr {$attempt + 1}]."
+        utl::warn FLW 89 "Detailed route stopped on [llength $new_pins] pins without access ([join $new_pins {, }]); wires of $count nets around them removed, attempt [expr {$attempt + 1}]."
     } else {
         set count [clear_all_wires]
-        utl::warn FLW 91 "Detailed route stopped ($message); wires of all $count nets removed, attempt [expr {$attempt + 1}] routes the whole level on its guides."
+        set whole 1
+        utl::warn FLW 91 "Detailed route stopped with no new pin without access in eco_route_$attempt.log; wires of all $count nets removed, attempt [expr {$attempt + 1}] routes the whole level on its guides."
     }
 }
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
