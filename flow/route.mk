@@ -44,9 +44,16 @@ $(FLOW_BUILD)/$(1)/eco.digest: $(FLOW_BUILD)/$(1)/route.odb $$($(1)_HANDOFF_VIEW
 	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_eco.tcl vt_swap.py) \
 	    $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/$(1)/eco.tcl
 
+# A session whose detailed route stopped ends with code 3, and the stage
+# goes on in a new session (ECO_ATTEMPT; flow/lib/stage_eco.tcl says why)
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.digest
-	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) OPENROAD=$(OPENROAD) \
-	    $(OPENROAD) -exit -no_init -log $$(@D)/eco.log $(FLOW_DIR)/lib/stage_eco.tcl
+	@for attempt in 1 2 3 4 5; do \
+	    log=$$(@D)/eco.log; [ $$$$attempt -eq 1 ] || log=$$(@D)/eco_$$$$attempt.log; \
+	    echo "ECO stage of $(1), attempt $$$$attempt ($$$$log)"; \
+	    $(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) OPENROAD=$(OPENROAD) ECO_ATTEMPT=$$$$attempt \
+	        $(OPENROAD) -exit -no_init -log $$$$log $(FLOW_DIR)/lib/stage_eco.tcl; \
+	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; \
+	done; exit 1
 
 $(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco.odb FORCE
 	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$< constraints/$(1).func.sdc \

@@ -409,101 +409,123 @@ proc eco_slacks {} {
 # ============================================================================
 # Stage
 # ============================================================================
-load_stage route
-set ::clock_tree_built 1
-read_constraints
-foreach corner $corners {
-    read_spef -corner $corner $out_dir/route.spef
-}
-report_corners eco_start
-set slacks_before [eco_slacks]
-set slew_before   [sta::max_slew_violation_count]
-set before [cell_snapshot]
+# The router keeps what a stopped detailed route left: after DRT-1231 at
+# 8,704 violations, a second route in the same session stayed at exactly
+# 8,704 for 60 iterations (the ingress, tenth pass). So a stopped route is
+# never run again in its session. The nets around the pins without access
+# lose their wires, the database and the stage's figures are saved, and the
+# session ends with code 3; make starts the stage again with ECO_ATTEMPT
+# one higher, which reads that database and goes straight to the router.
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set retry_state $out_dir/eco_retry.tcl
+if {$attempt == 1} {
+    file delete -force $out_dir/eco_retry.odb $retry_state
+    load_stage route
+    set ::clock_tree_built 1
+    read_constraints
+    foreach corner $corners {
+        read_spef -corner $corner $out_dir/route.spef
+    }
+    report_corners eco_start
+    set slacks_before [eco_slacks]
+    set slew_before   [sta::max_slew_violation_count]
+    set before [cell_snapshot]
 
-# The routed nets already hold most of each layer, and with the main
-# route's adjustments the rerouted nets detoured (one ingress net from 60 to
-# 176 um, -68 to -198 ps), so the ECO's global route takes every layer's full
-# capacity
-set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer 0
-}
-global_route -start_incremental
+    # The routed nets already hold most of each layer, and with the main
+    # route's adjustments the rerouted nets detoured (one ingress net from 60 to
+    # 176 um, -68 to -198 ps), so the ECO's global route takes every layer's full
+    # capacity
+    set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
+    foreach {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer 0
+    }
+    global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
-set level_edits $flow_dir/$level/eco.tcl
-if {![file exists $level_edits]} {
-    utl::error FLW 81 "No edits for $level ($level_edits)."
-}
-source $level_edits
-set slacks_edited [eco_slacks]
-set slew_edited   [sta::max_slew_violation_count]
+    # ------------------------------------------------------------------------
+    # Edits
+    # ------------------------------------------------------------------------
+    set level_edits $flow_dir/$level/eco.tcl
+    if {![file exists $level_edits]} {
+        utl::error FLW 81 "No edits for $level ($level_edits)."
+    }
+    source $level_edits
+    set slacks_edited [eco_slacks]
+    set slew_edited   [sta::max_slew_violation_count]
 
-# ----------------------------------------------------------------------------
-# Placement and routing of what changed
-# ----------------------------------------------------------------------------
-set changed [changed_cells $before]
-set removed [removed_cells $before]
-utl::info FLW 82 "[llength $changed] cells new or changed, $removed removed."
+    # ------------------------------------------------------------------------
+    # Placement and routing of what changed
+    # ------------------------------------------------------------------------
+    set changed [changed_cells $before]
+    set removed [removed_cells $before]
+    utl::info FLW 82 "[llength $changed] cells new or changed, $removed removed."
 
-# A level with no edits keeps its routed database as it is
-if {![llength $changed] && !$removed} {
-    check_flow_guards
-    save_stage eco
-    set channel [open $out_dir/eco_summary.rpt w]
-    puts $channel "level              $level"
-    puts $channel "cells_new_changed  0 (routed database kept)"
-    puts $channel "setup_hold         $slacks_before (routed parasitics)"
-    close $channel
-    exec cat $out_dir/eco_summary.rpt >@ stdout
-    exit
+    # A level with no edits keeps its routed database as it is
+    if {![llength $changed] && !$removed} {
+        check_flow_guards
+        save_stage eco
+        set channel [open $out_dir/eco_summary.rpt w]
+        puts $channel "level              $level"
+        puts $channel "cells_new_changed  0 (routed database kept)"
+        puts $channel "setup_hold         $slacks_before (routed parasitics)"
+        close $channel
+        exec cat $out_dir/eco_summary.rpt >@ stdout
+        exit
+    }
+    place_changed_cells $changed
+    set rewired [rewired_nets $before]
+    set touched [lsort -unique [concat [touched_nets $changed] $rewired]]
+    utl::info FLW 115 "[llength $touched] nets routed again, [llength $rewired] of them on pins of cells left in place."
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    file delete -force $out_dir/eco_congestion.rpt $out_dir/eco_drc.rpt
+    global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $out_dir/eco_congestion.rpt
+    check_overflow eco_congestion.rpt
+    global_connect
+    set changed_count [llength $changed]
+    set touched_count [llength $touched]
+    set cleared {}
+    set route_seconds 0
+} else {
+    if {![file exists $out_dir/eco_retry.odb] || ![file exists $retry_state]} {
+        utl::error FLW 116 "Attempt $attempt of the ECO route has no eco_retry.odb or eco_retry.tcl."
+    }
+    load_stage eco_retry
+    set ::clock_tree_built 1
+    read_constraints
+    set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
+    source $retry_state
+    utl::info FLW 117 "ECO route attempt $attempt on eco_retry.odb, [llength $cleared] pins cleared so far."
 }
-place_changed_cells $changed
-set rewired [rewired_nets $before]
-set touched [lsort -unique [concat [touched_nets $changed] $rewired]]
-utl::info FLW 115 "[llength $touched] nets routed again, [llength $rewired] of them on pins of cells left in place."
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-file delete -force $out_dir/eco_congestion.rpt $out_dir/eco_drc.rpt
-global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
-    -congestion_report_file $out_dir/eco_congestion.rpt
-check_overflow eco_congestion.rpt
-global_connect
 
 set start [clock seconds]
 # The router can stop on a pin that lost its access point beside a new
 # cell (DRT-1231), on a net that was not touched. The wires of every net
-# around such pins are taken off and the route run again.
-# If the pins can't be read, or the second attempt stops too, every wire is
-# taken off and the router lays the whole level again on its guides (a
-# whole detailed route, about as long as the route stage's).
-set cleared {}
-set whole 0
-for {set attempt 1} {1} {incr attempt} {
-    if {![eco_detailed_route $out_dir/eco_route_$attempt.log \
-              [list -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1] text]} {
-        break
-    }
-    if {$attempt >= 5 || $whole} {
-        utl::error FLW 88 "Detailed route stopped after $attempt attempts (eco_route_$attempt.log)."
-    }
+# around such pins are taken off and the route runs again in a new session.
+set routed [expr {![eco_detailed_route $out_dir/eco_route_$attempt.log \
+    [list -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1] text]}]
+set route_seconds [expr {$route_seconds + [clock seconds] - $start}]
+if {!$routed} {
     set pins [pins_without_access $text]
     set new_pins [lmap pin $pins { expr {$pin in $cleared ? [continue] : $pin} }]
-    if {[llength $new_pins]} {
-        set count [clear_around_pins $new_pins 2.0]
-        lappend cleared {*}$new_pins
-        utl::warn FLW 89 "Detailed route stopped on [llength $new_pins] pins without access ([join $new_pins {, }]); wires of $count nets around them removed, attempt [expr {$attempt + 1}]."
-    } else {
-        set count [clear_all_wires]
-        set whole 1
-        utl::warn FLW 91 "Detailed route stopped with no new pin without access in eco_route_$attempt.log; wires of all $count nets removed, attempt [expr {$attempt + 1}] routes the whole level on its guides."
+    if {$attempt >= 5 || ![llength $new_pins]} {
+        utl::error FLW 88 "Detailed route stopped in attempt $attempt with no new pin without access to clear (eco_route_$attempt.log)."
     }
+    set count [clear_around_pins $new_pins 2.0]
+    lappend cleared {*}$new_pins
+    save_stage eco_retry
+    set channel [open $retry_state w]
+    foreach name {slacks_before slacks_edited slew_before slew_edited changed_count removed touched_count cleared route_seconds} {
+        puts $channel [list set $name [set $name]]
+    }
+    close $channel
+    utl::warn FLW 89 "Detailed route stopped on [llength $new_pins] pins without access ([join $new_pins {, }]); wires of $count nets around them removed, attempt [expr {$attempt + 1}] in a new session."
+    exit 3
 }
-set route_minutes [expr {([clock seconds] - $start) / 60.0}]
+file delete -force $out_dir/eco_retry.odb $retry_state
+set route_minutes [expr {$route_seconds / 60.0}]
 set channel [open $out_dir/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
@@ -535,10 +557,11 @@ set slacks_after [eco_slacks]
 
 set channel [open $out_dir/eco_summary.rpt w]
 puts $channel "level              $level"
-puts $channel "cells_new_changed  [llength $changed]"
+puts $channel "cells_new_changed  $changed_count"
 puts $channel "cells_removed      $removed"
-puts $channel "nets_rerouted      [llength $touched]"
+puts $channel "nets_rerouted      $touched_count"
 puts $channel "route_minutes      [format %.1f $route_minutes]"
+puts $channel "route_attempts     $attempt ([llength $cleared] pins without access cleared)"
 puts $channel "route_violations   $violations"
 puts $channel "setup_hold_before  $slacks_before (routed parasitics)"
 puts $channel "setup_hold_edited  $slacks_edited (estimates on the changed nets)"
