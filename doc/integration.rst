@@ -475,8 +475,13 @@ threshold swaps that keep every routed wire, and gives the ingress's first
 global route 5 extra iterations rather than 50, after which its route
 stage reads -30.0 ps after repair and -69.4 ps routed with 0 violations
 (it9); its ECO stage on that route stopped in a whole reroute with 7,764
-violations (ieco-it9), and a make signoff from a clean checkout of that
-flow has not run.
+violations (ieco-it9). The tenth pass (runs/tenth-pass.rst) found the
+cause: a detailed route that stops on a pin without an access point
+leaves its violations in the router for any later route in the same
+session. With a stopped route continued in a new session, the ingress
+built from a clean checkout routes its ECO edits with 0 violations and
+reads +5.3 ps of setup at SS after 196 threshold swaps, with hold -0.4 ps
+at FF and 14 pins over the slew limit still open (clean-2d3505b).
 
 .. table:: Open items
 

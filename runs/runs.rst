@@ -123,7 +123,20 @@ views are estimates.
    bank10-eco       cck_bank     ECO         +8.7      0.0       +9.4   n/a       0        n/a
    bank10-so        cck_bank     sign-off    +8.7      0.0       +9.4   n/a       n/a      n/a
    ieco-it9         cck_ingress  ECO         n/a       n/a       n/a    0         7,764    n/a
+   clean-d4672c3    cck_bank     detail rt.  -16.1     -16.1     +2.1   0         0        n/a
+   clean-d4672c3    cck_bank     final       +8.7      0.0       +9.4   n/a       n/a      n/a
+   clean-d4672c3    cck_ingress  detail rt.  -69.4     -4,332    +3.4   n/a       0        n/a
+   clean-d4672c3    cck_ingress  ECO         n/a       n/a       n/a    0         8,704    n/a
+   pa-probe         cck_ingress  ECO         n/a       n/a       n/a    n/a       n/a      n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+
+The tenth pass's runs (tenth-pass.rst): clean-d4672c3 is make signoff
+in a clean clone of d4672c3; its bank rows are the route and the final
+stage, its ingress rows the route and the ECO stage, whose third route in
+one session stayed at the count at which the second had stopped (the
+router's count of violations given). pa-probe ran that ECO stage's edits
+on the same routed ingress and pin access in place of the router (2
+threads). Hold is the worst of SS, TT and FF.
 
 The ninth pass's runs (ninth-pass.rst): clean-bfa13b3 is make signoff
 in a clean clone of bfa13b3, stopped after the ingress's route stage was
@@ -239,3 +252,4 @@ from partitions without clock trees (section 3 of the placement record).
 * make signoff from a clean checkout of 6081ce4, rows between the trace RAMs, clock leaves, top slew buffers: seventh-pass.rst
 * the ingress's repair at global route, E4 registers at their drivers, hold mend, overflow gate, ECO sizing margin: eighth-pass.rst
 * threshold swaps on the routed wires, make signoff at bfa13b3 stopped, the ingress's first global route with 5 extra iterations: ninth-pass.rst
+* the ECO stage's stopped routes, make signoff from clean checkouts of d4672c3 and on at 2d3505b: tenth-pass.rst

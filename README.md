@@ -35,51 +35,61 @@ margins and channels but not on one track. The RTL is frozen at commit
 fa4693e (specification, section 19); its simulation-only assertions have
 since been qualified by reset, with the synthesized netlists unchanged.
 
-Since the release, five passes of runs (runs/fifth-pass.rst to
-runs/ninth-pass.rst) have changed the flow. The earlier passes worked on
+Since the release, six passes of runs (runs/fifth-pass.rst to
+runs/tenth-pass.rst) have changed the flow. The earlier passes worked on
 copies of the release's routed databases; from the seventh on, each level
-is built from scratch by the committed flow, since the flow at 6081ce4 did
-not rebuild the design from a clean checkout (clean-6081ce4). No run of
-`make signoff` from a clean checkout has finished since the release: the
-one at bfa13b3 was stopped when the ingress's detailed route was killed
-for memory, with a scratch route of this pass beside it
-(clean-bfa13b3, runs/ninth-pass.rst, section 3), and the flow has changed
-since. Where each level stands, built from scratch:
+is built from scratch by the committed flow. The run of `make signoff`
+from a clean checkout of d4672c3 built both partitions to their ECO
+stages and failed there on the ingress (clean-d4672c3), because the ECO
+stage ran a stopped detailed route again in the same session, where the
+router keeps the stopped route's violations; from 2d3505b a stopped route
+goes on in a new session, and make signoff continued in that clone at
+2d3505b (clean-2d3505b, runs/tenth-pass.rst, sections 1 and 3). That is a
+run continued on the clone's earlier stages, not a whole run from an
+empty build folder at one commit. Where each level stands:
 
-- **Bank**: built from scratch by make at bfa13b3 (clean-bfa13b3) and taken through the
-  ECO stage as it now stands, it meets setup and hold at sign-off: +8.7 ps
-  at SS and +9.4 ps at FF, with the clocks, slack and electrical groups
-  passing (bank10-so, runs/ninth-pass.rst, section 5); the other groups
-  were not run on that database. Its one failing path after the ECO
-  stage's reroute (-3.3 ps) is taken by one threshold swap. The whole
-  SIGNOFF PASS of the bank (signoff-bank-6b) is on a copy of the
-  release's routing.
-- **Ingress**: the route stage with 5 extra iterations in its first global route reads
-  -30.0 ps after repair and -69.4 ps routed, 0 violations, hold +3.4 ps
-  (it9, it9-route); its ECO stage on that route fell back to a whole
-  reroute, which stopped with 7,764 violations (ieco-it9), so the ingress
-  is not yet built to GDS by this flow from scratch. Setup is open (signoff/pending); the best sign-off figure,
-  -17.5 ps, is on a copy of the release's routing (signoff-ing-6b).
-- **Top**: not built again since the sixth pass; on the sixth pass's
-  partitions its flow closes setup and hold (+11.9 and +10.0 ps, top-6b),
-  and sign-off is open on die area and the ingress's state only, slew
-  having closed on the seventh pass's ECO edit (signoff-top-7).
-- Still open: the ingress's setup (above); flat timing (-15.9 ps inside
-  the ingress and five port groups over the budgets on the sixth pass's
+- **Bank**: built from a clean checkout by make (clean-d4672c3, and its
+  ECO stage again in clean-2d3505b): setup +8.7 ps at SS and hold +9.4 ps
+  at FF after the final stage; on the same figures from bfa13b3 the
+  sign-off command's clocks, slack and electrical groups pass (bank10-so,
+  runs/ninth-pass.rst, section 5). The whole SIGNOFF PASS of the bank
+  (signoff-bank-6b) is on a copy of the release's routing.
+- **Ingress**: built from a clean checkout by make (clean-2d3505b): the
+  route stage reads -69.4 ps routed with 0 violations; the ECO stage's
+  edits routed with 0 violations in three sessions, read -119.7 ps
+  extracted, and 196 threshold swaps on the routed wires took that to
+  **+5.3 ps at SS**, with hold -0.4 ps on one endpoint at FF and 14 pins
+  over the slew limit, 11 of them scan-enable pins (runs/tenth-pass.rst,
+  section 3). Setup stays a pending row until the sign-off command reads
+  it; the best sign-off figure so far, -17.5 ps, is on a copy of the
+  release's routing (signoff-ing-6b).
+- **Top**: built on these partitions by the same run (clean-2d3505b):
+  routed with 0 violations, setup +12.0 ps at SS and hold +5.0 ps at FF
+  before its ECO stage, +11.8 ps and +8.6 ps after it and in its final
+  stage, with one pin 3.4 ps over the slew limit (runs/tenth-pass.rst,
+  section 4).
+- Still open: the ingress's hold (-0.4 ps) and slew (14 pins) after its
+  ECO stage, for a second ECO round; flat timing (-15.9 ps inside the
+  ingress and five port groups over the budgets on the sixth pass's
   levels, flat-6b); the die area (three attempts recorded); pins that
   face each other across the top's margins and channels but not on one
-  track; the ingress's ECO stage after the changed route stage (above);
-  and a run of make signoff from a clean checkout of the current flow.
+  track; and one run of make signoff from an empty build folder at the
+  closing commit.
 
-The ninth pass (runs/ninth-pass.rst) found two things that change how a
-level closes. Setup left after the ECO stage's reroute is now taken by
-swapping cells on the failing paths to a faster threshold, which keeps
-every routed wire, so the slack read after it is the one that
-extraction gives (the bank: -4.6 to +9.9 ps with one swap, vt-bank9b). And the
-ingress's first global route took its critical multi-pin nets round the
-seen table in its extra iterations; with 5 iterations rather than 50, its
-route stage reads -30.0 ps after repair rather than -161.2, and -69.4 ps
-routed with 0 violations rather than -168.3 (it9).
+The ninth and tenth passes found three things that change how a level
+closes. Setup left after the ECO stage's reroute is taken by swapping
+cells on the failing paths to a faster threshold, which keeps every
+routed wire, so the slack read after it is the one that extraction gives
+(the bank: -4.6 to +9.9 ps with one swap, vt-bank9b; the ingress: -119.7
+to +5.3 ps with 196, clean-2d3505b). The ingress's first global route took
+its critical multi-pin nets round the seen table in its extra iterations;
+with 5 iterations rather than 50, its route stage reads -30.0 ps after
+repair rather than -161.2, and -69.4 ps routed with 0 violations rather
+than -168.3 (it9). And a detailed route that stopped on a pin without an
+access point (DRT-1231) must not be run again in its session: the
+router keeps that route's violations, and the ninth pass's whole reroute
+and clean-d4672c3's third route stayed at exactly the stopped route's
+count for 60 iterations.
 
 | Item | State |
 |---|---|
@@ -88,14 +98,14 @@ routed with 0 violations rather than -168.3 (it9).
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
 | Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Built from scratch at bfa13b3 (clean-bfa13b3) with the ECO stage as changed since: setup +8.7 ps, hold +9.4 ps at FF, and the sign-off command's clocks, slack and electrical groups pass (bank10-so, runs/ninth-pass.rst, section 5); the other groups not run on it |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). From scratch: the route stage stopped at its floor, -161.2 ps after repair (ing-e40db7a, runs/eighth-pass.rst); with 5 extra iterations in the first global route, -30.0 ps after repair and -69.4 ps routed with 0 violations (it9, it9-route, runs/ninth-pass.rst, section 4); its ECO stage on that route fell back to a whole reroute, which stopped with 7,764 violations (ieco-it9, section 5) |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). From scratch: the route stage stopped at its floor, -161.2 ps after repair (ing-e40db7a, runs/eighth-pass.rst); with 5 extra iterations in the first global route, -30.0 ps after repair and -69.4 ps routed with 0 violations (it9, it9-route, runs/ninth-pass.rst, section 4); its ECO stage on that route fell back to a whole reroute, which stopped with 7,764 violations (ieco-it9, section 5); from a clean checkout, with a stopped route continued in a new session, the ECO stage routed with 0 violations and read +5.3 ps at SS after 196 threshold swaps, hold -0.4 ps at FF, 14 slew pins (clean-2d3505b, runs/tenth-pass.rst, section 3) |
 | Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
 | Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions. On the seventh pass's ECO edit (signoff-top-7, on top-6b's routing): slew passes (0 pins, worst 285.7 ps), setup +12.5 ps, hold +9.4 ps |
 | Flat timing at SS and FF, skew across the hierarchy | run (flat-6b): worst setup -15.9 ps (inside the ingress), worst hold +2.5 ps, every scan hop met, skew 96.6 and 69.3 ps; against the budgets of the specification, section 15.2, three groups over at SS and two at FF (signoff/pending). The release run (release-68b9abc): -53.7 ps, +6.6 ps, most groups over the first budgets |
 | Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
 | Final floorplan and scan checks of the routed levels | pass at every level (release-68b9abc); the routed top with its partitions' netlists flushes every chain |
-| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows (flat timing, pin assignment); every flow figure equals the stage-by-stage runs'. Run at 6081ce4 (clean-6081ce4, runs/seventh-pass.rst): failed, the ingress's route stage stopped and the bank failed clock slew. Run at bfa13b3 (clean-bfa13b3, runs/ninth-pass.rst, section 3): stopped, the ingress's detailed route killed for memory with a scratch route beside it; not run on the flow since |
+| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows (flat timing, pin assignment); every flow figure equals the stage-by-stage runs'. Run at 6081ce4 (clean-6081ce4, runs/seventh-pass.rst): failed, the ingress's route stage stopped and the bank failed clock slew. Run at bfa13b3 (clean-bfa13b3, runs/ninth-pass.rst, section 3): stopped, the ingress's detailed route killed for memory with a scratch route beside it. Run at d4672c3 (clean-d4672c3, runs/tenth-pass.rst, section 1): failed in the ingress's ECO stage; continued in the same clone at 2d3505b (clean-2d3505b, section 3) |
 | Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest (built from the clean checkout at 68b9abc), doc/integration.rst |
 | Release 1.0 | tagged v1.0 on the commit that records the release run; not signed off: `signoff run --release` ends SIGNOFF FAIL at every level on the open items (runs/release-1.0.rst) |
 
@@ -116,7 +126,7 @@ estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | bank: sign-off setup +16.8 ps at SS, hold +6.5 ps at FF (release: +10.3, +7.6); built from scratch, +8.7 and +9.4 ps (slack group alone) | signoff-bank-6b; release-68b9abc; bank10-so |
-| | | ingress after the ECO stage: sign-off setup -17.5 ps at SS, hold +2.5 ps at FF (release: -58.1, +8.5); built from scratch, routed, before the ECO stage: -69.4 ps and +3.4 ps (flow figures) | signoff-ing-6b; release-68b9abc; it9-route |
+| | | ingress after the ECO stage: sign-off setup -17.5 ps at SS, hold +2.5 ps at FF (release: -58.1, +8.5); built from a clean checkout through the ECO stage: +5.3 ps and -0.4 ps (flow figures) | signoff-ing-6b; release-68b9abc; clean-2d3505b |
 | | | top after the ECO stage: sign-off setup +11.9 ps at SS, hold +10.0 ps at FF (release: +7.9, +9.2); flat: -15.9 ps at SS, +2.5 ps at FF (release: -53.7, +6.6) | signoff-top-6b, flat-6b; release-68b9abc |
 | Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | release-68b9abc: signoff bench at every level and make gate-bench |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | release-68b9abc: signoff bench |
