@@ -26,10 +26,10 @@ cck_ingress,core_area_um2,19979.5
 cck_ingress,die_area_um2,20348
 cck_ingress,excepted_endpoints,0
 cck_ingress,exceptions,2
-cck_ingress,hold_slack_ns,0.002464
+cck_ingress,hold_slack_ns,-0.000429
 cck_ingress,period_ns,1
 cck_ingress,power_mw,34.9336
-cck_ingress,setup_slack_ns,-0.017485
+cck_ingress,setup_slack_ns,0.005283
 cck_ingress,synth_cells,32705
 cck_ingress,timed_endpoints,30348
 cck_ingress,wire_length_um,593587

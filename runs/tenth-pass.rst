@@ -221,3 +221,39 @@ One pin is over the slew limit in the final stage's report (wire1601/A,
 
 The first step's time counts from the continued start, with the
 partitions' stages before their ECO stages already built.
+
+The top's final database is pictures/cck_top.final-2d3505b.png.
+
+5 The partitions' sign-off (clean-2d3505b)
+==========================================
+
+make signoff's step signoff-partitions ran ``signoff run`` on both
+partitions' final databases (12 threads each, 914 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS cck_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   figures: ... power_mw=28.33 period_ns=1 setup_slack_ns=0.008738 hold_slack_ns=0.00939
+
+   FAIL  electrical   7 of 13 items passed, 310 s
+           fail slew/func/SS: 14 pins over; worst ld_row_e4[327]$_DFF_P_/SE 0.4775 ns (at most 0.32), ld_row_e4[323]$_DFF_P_/SE 0.4773 ns (at most 0.32)
+   FAIL  slack        34 of 37 items passed, 311 s
+           fail hold/func/FF: -0.000429 ns (at least 0), u_seen.g_row[7].g_entry[2].g_off_diagonal.valid_q$_SDFF_PN0_/QN to u_seen.g_row[7].g_entry[2].g_off_diagonal.seq_q[13]$_DFF_P_/SI; 1 of 13662 endpoints miss, by 0.000429 ns in all
+           fail pending/setup/func/SS: nothing fails under the pending row cck_ingress:slack:setup/func/SS: remove the row
+   FAIL  record       18 of 19 items passed, 0 s
+           fail setup_slack_ns: 0.005283, recorded as -0.017485 (within 0.02)
+   SIGNOFF FAIL cck_ingress (not signed off): 24 passed; failed: slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+(The slew and hold items of mode shift and the slew items of TT and FF
+read the same pins and endpoint, and are left out above.) The bank built
+from a clean checkout by the committed flow is signed off. The ingress
+meets setup at sign-off for the first time, +5.3 ps at SS where the
+pending row held -17.5 ps; that row is removed, and the hold and slew
+items stand in signoff/pending as new rows, each with no attempt yet.
+The record item compares the run's main figures with runs/signoff.csv,
+which still held the setup figure of the earlier ingress.
+
+runs/signoff.csv was renewed for the ingress's slack figures by
+``signoff run signoff/cck_ingress.toml --only slack --record`` on the same
+final database (own folder, 3 threads): setup 0.005283 ns and hold
+-0.000429 ns written, the ingress's other figures as recorded.

@@ -48,21 +48,21 @@ goes on in a new session, and make signoff continued in that clone at
 run continued on the clone's earlier stages, not a whole run from an
 empty build folder at one commit. Where each level stands:
 
-- **Bank**: built from a clean checkout by make (clean-d4672c3, and its
-  ECO stage again in clean-2d3505b): setup +8.7 ps at SS and hold +9.4 ps
-  at FF after the final stage; on the same figures from bfa13b3 the
-  sign-off command's clocks, slack and electrical groups pass (bank10-so,
-  runs/ninth-pass.rst, section 5). The whole SIGNOFF PASS of the bank
-  (signoff-bank-6b) is on a copy of the release's routing.
+- **Bank**: **SIGNOFF PASS** built from a clean checkout by make
+  (clean-2d3505b): `signoff run` passes all 27 checks that apply, with
+  setup +8.7 ps at SS and hold +9.4 ps at FF (runs/tenth-pass.rst,
+  section 5).
 - **Ingress**: built from a clean checkout by make (clean-2d3505b): the
   route stage reads -69.4 ps routed with 0 violations; the ECO stage's
   edits routed with 0 violations in three sessions, read -119.7 ps
   extracted, and 196 threshold swaps on the routed wires took that to
-  **+5.3 ps at SS**, with hold -0.4 ps on one endpoint at FF and 14 pins
-  over the slew limit, 11 of them scan-enable pins (runs/tenth-pass.rst,
-  section 3). Setup stays a pending row until the sign-off command reads
-  it; the best sign-off figure so far, -17.5 ps, is on a copy of the
-  release's routing (signoff-ing-6b).
+  +5.3 ps. `signoff run` ends SIGNOFF FAIL on three checks: setup is
+  **met** at +5.3 ps at SS (the pending row of earlier passes is
+  removed), hold misses by 0.4 ps on one endpoint at FF, 14 pins are over
+  the slew limit, 11 of them scan-enable pins, and the run's record of
+  figures still held the earlier setup figure (runs/tenth-pass.rst,
+  sections 3 and 5). Hold and slew stand in signoff/pending, for a second
+  ECO round.
 - **Top**: built on these partitions by the same run (clean-2d3505b):
   routed with 0 violations, setup +12.0 ps at SS and hold +5.0 ps at FF
   before its ECO stage, +11.8 ps and +8.6 ps after it and in its final
@@ -97,8 +97,8 @@ count for 60 iterations.
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
 | Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** (signoff-bank-6b, on the ECO run eco-bank-5; runs/sixth-pass.rst): 0 router violations; setup +16.8 ps, hold +6.5 ps at FF, port skew 36.5 ps. In the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers. Built from scratch at bfa13b3 (clean-bfa13b3) with the ECO stage as changed since: setup +8.7 ps, hold +9.4 ps at FF, and the sign-off command's clocks, slack and electrical groups pass (bank10-so, runs/ninth-pass.rst, section 5); the other groups not run on it |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF OPEN on setup alone (signoff-ing-6b, on eco-ing-skew): -17.5 ps on 43 endpoints in the seen table (-58.1 ps on 197 in the release); 99.8 um wide, 0 router violations; slew, clocks, hold (+2.5 ps at FF) pass (signoff/pending). From scratch: the route stage stopped at its floor, -161.2 ps after repair (ing-e40db7a, runs/eighth-pass.rst); with 5 extra iterations in the first global route, -30.0 ps after repair and -69.4 ps routed with 0 violations (it9, it9-route, runs/ninth-pass.rst, section 4); its ECO stage on that route fell back to a whole reroute, which stopped with 7,764 violations (ieco-it9, section 5); from a clean checkout, with a stopped route continued in a new session, the ECO stage routed with 0 violations and read +5.3 ps at SS after 196 threshold swaps, hold -0.4 ps at FF, 14 slew pins (clean-2d3505b, runs/tenth-pass.rst, section 3) |
+| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** built from a clean checkout by make (clean-2d3505b, runs/tenth-pass.rst, section 5): 0 router violations, setup +8.7 ps at SS, hold +9.4 ps at FF. Earlier: SIGNOFF PASS on a copy of the release's routing (signoff-bank-6b); in the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF FAIL built from a clean checkout by make (clean-2d3505b, runs/tenth-pass.rst, sections 3 and 5): setup met, +5.3 ps at SS after 196 threshold swaps on the ECO stage's routed wires; hold -0.4 ps on one endpoint at FF and 14 slew pins (signoff/pending), and the record of figures not yet renewed. 99.8 um wide, 0 router violations. Earlier: SIGNOFF OPEN on setup alone at -17.5 ps on a copy of the release's routing (signoff-ing-6b); -58.1 ps in the release |
 | Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
 | Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions. On the seventh pass's ECO edit (signoff-top-7, on top-6b's routing): slew passes (0 pins, worst 285.7 ps), setup +12.5 ps, hold +9.4 ps |
 | Flat timing at SS and FF, skew across the hierarchy | run (flat-6b): worst setup -15.9 ps (inside the ingress), worst hold +2.5 ps, every scan hop met, skew 96.6 and 69.3 ps; against the budgets of the specification, section 15.2, three groups over at SS and two at FF (signoff/pending). The release run (release-68b9abc): -53.7 ps, +6.6 ps, most groups over the first budgets |
@@ -125,8 +125,8 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | bank: sign-off setup +16.8 ps at SS, hold +6.5 ps at FF (release: +10.3, +7.6); built from scratch, +8.7 and +9.4 ps (slack group alone) | signoff-bank-6b; release-68b9abc; bank10-so |
-| | | ingress after the ECO stage: sign-off setup -17.5 ps at SS, hold +2.5 ps at FF (release: -58.1, +8.5); built from a clean checkout through the ECO stage: +5.3 ps and -0.4 ps (flow figures) | signoff-ing-6b; release-68b9abc; clean-2d3505b |
+| Clock | 1.0 GHz at SS | bank built from a clean checkout: sign-off setup +8.7 ps at SS, hold +9.4 ps at FF (on a copy of the release's routing: +16.8 and +6.5; release: +10.3, +7.6) | clean-2d3505b; signoff-bank-6b; release-68b9abc |
+| | | ingress built from a clean checkout: sign-off setup +5.3 ps at SS, hold -0.4 ps at FF (on a copy of the release's routing: -17.5 and +2.5; release: -58.1, +8.5) | clean-2d3505b; signoff-ing-6b; release-68b9abc |
 | | | top after the ECO stage: sign-off setup +11.9 ps at SS, hold +10.0 ps at FF (release: +7.9, +9.2); flat: -15.9 ps at SS, +2.5 ps at FF (release: -53.7, +6.6) | signoff-top-6b, flat-6b; release-68b9abc |
 | Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | release-68b9abc: signoff bench at every level and make gate-bench |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | release-68b9abc: signoff bench |
