@@ -481,7 +481,12 @@ leaves its violations in the router for any later route in the same
 session. With a stopped route continued in a new session, the ingress
 built from a clean checkout routes its ECO edits with 0 violations and
 reads +5.3 ps of setup at SS after 196 threshold swaps, with hold -0.4 ps
-at FF and 14 pins over the slew limit still open (clean-2d3505b).
+at FF and 14 pins over the slew limit still open (clean-2d3505b). In the
+same run the bank built from a clean checkout is SIGNOFF PASS, and the
+top on those partitions reads +11.8 ps of setup and +8.6 ps of hold at
+sign-off, with one pin 3.4 ps over the slew limit; flat timing reads +5.3
+and -0.4 ps, skew 109.2 ps at SS against 100, and six port groups over
+their budgets (signoff/pending).
 
 .. table:: Open items
 

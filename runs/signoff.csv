@@ -45,7 +45,7 @@ cck_top,excepted_endpoints,0
 cck_top,exceptions,2
 cck_top,hold_slack_ns,0.010036
 cck_top,period_ns,1
-cck_top,power_mw,116.872
+cck_top,power_mw,152.095
 cck_top,setup_slack_ns,0.011941
 cck_top,synth_cells,4917
 cck_top,timed_endpoints,13252

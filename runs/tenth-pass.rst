@@ -257,3 +257,110 @@ runs/signoff.csv was renewed for the ingress's slack figures by
 ``signoff run signoff/cck_ingress.toml --only slack --record`` on the same
 final database (own folder, 3 threads): setup 0.005283 ns and hold
 -0.000429 ns written, the ingress's other figures as recorded.
+
+6 The top's sign-off and the rest of make signoff (clean-2d3505b)
+=================================================================
+
+``signoff run`` on the top, built on the partitions of section 3 (12
+threads, 1,478 s):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 48 s
+           fail slew/func/SS: 1 pins over; worst wire1601/A 0.3234 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 49 s
+   PASS  clocks       10 of 10 items passed, 128 s
+   PASS  ir           2 of 2 items passed, 612 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 70906 (at most 66500)
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 152.1, recorded as 116.87 (within 2.34)
+   figures: ... power_mw=152.1 period_ns=1 setup_slack_ns=0.011828 hold_slack_ns=0.008582
+   SIGNOFF FAIL cck_top (not signed off): 25 passed; failed: electrical, record; open: levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+(The slew item of mode shift reads the same pin.) Setup +11.8 ps at SS
+and hold +8.6 ps at FF pass at the top; levels is open on the ingress
+(its pending row), goals on the die area (its pending row), the one slew
+pin is a new pending row, and the record's power now counts the ingress
+(152.1 mW against 116.9 mW recorded when the ingress was left out), which
+``signoff run signoff/cck_top.toml --only power --record`` wrote to
+runs/signoff.csv (own folder, 4 threads).
+
+Flat timing (make flat-timing, both levels at SS and FF with each copy's
+extracted parasitics):
+
+.. code-block:: text
+
+   SS: design  worst setup slack 5.3 ps  total negative 0.0 ps
+       FAIL  u_ingress bk_* budget: 360.2 ps used of 360 at bk_diag[282]
+       FAIL  u_ingress ig_* budget: 445.2 ps used of 405 at ig_window[2]
+       FAIL  u_bank2 in_* budget: 385.1 ps used of 385 at in_diag[105]
+       FAIL  u_bank3 scan_in* budget: 841.9 ps used of 800 at scan_in[7]
+       skew    register clock arrivals spread 109.2 ps over 27879 registers, limit 100
+       FAIL  skew 109.2 ps over 100
+       FLAT-TIMING FAIL (5)
+   FF: design  worst hold slack -0.4 ps  total negative -0.4 ps
+       FAIL  negative hold slack in the flat design
+       FAIL  u_bank2 vd_* budget: -38.9 ps used of -35 at vd_ld_line[6]
+       FAIL  u_bank3 vd_* budget: -49.5 ps used of -35 at vd_ld_line[6]
+       skew    register clock arrivals spread 78.0 ps over 27879 registers, limit 100
+       FLAT-TIMING FAIL (3)
+
+The worst setup and hold paths are the ingress's own (+5.3 and -0.4 ps,
+as in its sign-off). The skew across the hierarchy, 109.2 ps at SS, is
+over its 100 ps for the first time (96.6 ps on the sixth pass's levels).
+Four port groups use more than their budgets at SS, two by 0.2 and 0.1
+ps, and two at FF; the flat-timing row of signoff/pending carries them.
+
+Its self-test failed in make signoff: its bad input slows the reset
+wire between two cells named for one build, and in this build neither
+name existed, so nothing changed ("misses added [], lost []"). Named for
+this build (wire1095 at the top, hold15945 in the ingress) at 400 ps, the
+slowed wire broke the reset's slack as well as its budget (-13.8 ps;
+"misses added [negative setup slack, u_ingress rst_n budget:, u_ingress
+rst_n slack:]"), so the case failed for more than its one reason; at 300
+ps it breaks the budget alone (691.3 ps used of 626) and the self-test
+passes. The case is committed at 300 ps with this build's names.
+
+make signoff's summary (build/signoff/summary.txt):
+
+.. code-block:: text
+
+   make signoff at 2d3505b 2026-12-25T10:40:15Z
+   partitions-final             pass    6090 s
+   cck_top-final                pass    2531 s
+   cck_top-handoff-views        pass      59 s
+   signoff-partitions           FAIL     914 s
+   signoff-cck_top              FAIL    1478 s
+   flat-timing                  FAIL     191 s
+   flat-timing-selftest         FAIL      99 s
+   pin-assignment               FAIL       6 s
+   pin-assignment-selftest      pass       5 s
+   handoff                      pass      18 s
+   handoff-selftest             pass       1 s
+   scan-flush-final             pass     415 s
+   gate-bench                   pass     221 s
+   gate-bench-selftest          pass     211 s
+   check-final-cck_bank         pass       5 s
+   check-final-cck_ingress      pass      17 s
+   check-final-cck_top          pass      18 s
+   four-state                   pass       7 s
+   four-state-selftest          pass       8 s
+   signoff: 14 passed, 5 failed
+
+The five steps that fail are the partitions' and the top's sign-off
+runs, on the items above, flat timing and its self-test, and the pin
+assignment, whose three line-up checks fail as in earlier runs (336 of
+848 event inputs, 1 of 8 scan inputs and 1,021 of 1,260 ingress-to-bank
+pairs off their partner's track; signoff/pending). The routed scan flush,
+the gate-level bench on the assembled top (13 cycles of latency), the
+final floorplan checks and the four-state run pass. After the run,
+make flat-timing and flat-timing-selftest were run again in the same
+clone with the renamed case: the flat-timing figures repeat, and the
+self-test passes:
+
+.. code-block:: text
+
+   FAIL  u_ingress rst_n budget: 691.3 ps used of 626 at rst_n
+   flat-timing-selftest: pass (the slowed reset net misses its budget, and nothing else changed)

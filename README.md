@@ -99,13 +99,13 @@ count for 60 iterations.
 | Synthesis and placement of every level | closed |
 | Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** built from a clean checkout by make (clean-2d3505b, runs/tenth-pass.rst, section 5): 0 router violations, setup +8.7 ps at SS, hold +9.4 ps at FF. Earlier: SIGNOFF PASS on a copy of the release's routing (signoff-bank-6b); in the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers |
 | Ingress: routing, ECO, GDS, hand-off views, sign-off | SIGNOFF FAIL built from a clean checkout by make (clean-2d3505b, runs/tenth-pass.rst, sections 3 and 5): setup met, +5.3 ps at SS after 196 threshold swaps on the ECO stage's routed wires; hold -0.4 ps on one endpoint at FF and 14 slew pins (signoff/pending), and the record of figures not yet renewed. 99.8 um wide, 0 router violations. Earlier: SIGNOFF OPEN on setup alone at -17.5 ps on a copy of the release's routing (signoff-ing-6b); -58.1 ps in the release |
-| Top: routing, ECO, GDS, hand-off views | closed to GDS: 0 router violations; flow setup +11.9 ps at SS, hold +10.0 ps at FF after the ECO stage (top-6b, on the sixth pass's partitions; the release run: +7.9 and +9.2 ps) |
-| Top: sign-off | SIGNOFF OPEN (signoff-top-6b): setup +11.9 ps and hold +10.0 ps, macros and IR (0.683% / 0.640%) pass; open on slew (3 pins at SS on this routing, 4 in the release), die area and the ingress's state (signoff/pending). The release run: SIGNOFF OPEN on slew, die area and both partitions. On the seventh pass's ECO edit (signoff-top-7, on top-6b's routing): slew passes (0 pins, worst 285.7 ps), setup +12.5 ps, hold +9.4 ps |
-| Flat timing at SS and FF, skew across the hierarchy | run (flat-6b): worst setup -15.9 ps (inside the ingress), worst hold +2.5 ps, every scan hop met, skew 96.6 and 69.3 ps; against the budgets of the specification, section 15.2, three groups over at SS and two at FF (signoff/pending). The release run (release-68b9abc): -53.7 ps, +6.6 ps, most groups over the first budgets |
+| Top: routing, ECO, GDS, hand-off views | closed to GDS on the partitions built by make (clean-2d3505b, runs/tenth-pass.rst, section 4): 0 router violations; flow setup +11.8 ps at SS, hold +8.6 ps at FF after the ECO stage (top-6b on the sixth pass's partitions: +11.9 and +10.0 ps) |
+| Top: sign-off | SIGNOFF FAIL (clean-2d3505b, runs/tenth-pass.rst, section 6): setup +11.8 ps, hold +8.6 ps, clocks and IR (0.682%) pass; one pin 3.4 ps over the slew limit (a new pending row) and the record's power, which now counts the ingress (152.1 mW, recorded since); open on the ingress's state and the die area (signoff/pending). Before: SIGNOFF OPEN on earlier routings (signoff-top-6b, signoff-top-7) and in the release |
+| Flat timing at SS and FF, skew across the hierarchy | run (clean-2d3505b, runs/tenth-pass.rst, section 6): worst setup +5.3 ps and hold -0.4 ps (both inside the ingress), skew 109.2 ps at SS over its 100 ps and 78.0 ps at FF; against the budgets of the specification, section 15.2, four groups over at SS and two at FF (signoff/pending). Its self-test's bad input named cells of an earlier build and failed; renamed for this build it passes. Before: -15.9 ps, +2.5 ps, skew 96.6 ps (flat-6b) |
 | Static IR drop | bank 0.485% and ingress 0.523% against 0.75%; top 0.683% (VDD) and 0.640% (VSS) against 2.25% |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
 | Final floorplan and scan checks of the routed levels | pass at every level (release-68b9abc); the routed top with its partitions' netlists flushes every chain |
-| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows (flat timing, pin assignment); every flow figure equals the stage-by-stage runs'. Run at 6081ce4 (clean-6081ce4, runs/seventh-pass.rst): failed, the ingress's route stage stopped and the bank failed clock slew. Run at bfa13b3 (clean-bfa13b3, runs/ninth-pass.rst, section 3): stopped, the ingress's detailed route killed for memory with a scratch route beside it. Run at d4672c3 (clean-d4672c3, runs/tenth-pass.rst, section 1): failed in the ingress's ECO stage; continued in the same clone at 2d3505b (clean-2d3505b, section 3) |
+| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows. Run at d4672c3 (clean-d4672c3, runs/tenth-pass.rst, section 1): failed in the ingress's ECO stage, and continued in the same clone at 2d3505b (clean-2d3505b, sections 3 to 6), whose steps below; earlier runs at 6081ce4 and bfa13b3 failed or were stopped (runs/seventh-pass.rst, runs/ninth-pass.rst). No run from an empty build folder at one commit has finished since the release |
 | Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest (built from the clean checkout at 68b9abc), doc/integration.rst |
 | Release 1.0 | tagged v1.0 on the commit that records the release run; not signed off: `signoff run --release` ends SIGNOFF FAIL at every level on the open items (runs/release-1.0.rst) |
 
@@ -127,7 +127,7 @@ estimates.
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | bank built from a clean checkout: sign-off setup +8.7 ps at SS, hold +9.4 ps at FF (on a copy of the release's routing: +16.8 and +6.5; release: +10.3, +7.6) | clean-2d3505b; signoff-bank-6b; release-68b9abc |
 | | | ingress built from a clean checkout: sign-off setup +5.3 ps at SS, hold -0.4 ps at FF (on a copy of the release's routing: -17.5 and +2.5; release: -58.1, +8.5) | clean-2d3505b; signoff-ing-6b; release-68b9abc |
-| | | top after the ECO stage: sign-off setup +11.9 ps at SS, hold +10.0 ps at FF (release: +7.9, +9.2); flat: -15.9 ps at SS, +2.5 ps at FF (release: -53.7, +6.6) | signoff-top-6b, flat-6b; release-68b9abc |
+| | | top on the partitions built by make: sign-off setup +11.8 ps at SS, hold +8.6 ps at FF; flat: +5.3 ps at SS, -0.4 ps at FF (clean-2d3505b). Top after the ECO stage on earlier partitions: sign-off setup +11.9 ps at SS, hold +10.0 ps at FF (release: +7.9, +9.2); flat: -15.9 ps at SS, +2.5 ps at FF (release: -53.7, +6.6) | clean-2d3505b; signoff-top-6b, flat-6b; release-68b9abc |
 | Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | release-68b9abc: signoff bench at every level and make gate-bench |
 | Throughput | 8 events a cycle | 8000 events a kilocycle | release-68b9abc: signoff bench |
 | Cells, bank | 20,000 estimate | 24,032 routed (20,149 synthesized) | release-68b9abc (as route-2feb604) |
@@ -137,11 +137,11 @@ estimates.
 | Top outline | about 1.5 to 1, channels at most 10 um; die at most 66,500 um2 | 334.5 x 212.0 um (1.58), 70,906 um2, 8.064 um channels; the area goal is missed (signoff/pending) | floorplan, commit 2feb604; release-68b9abc |
 | SLVT share | at most 25% | bank 0.0%, ingress 0.1%, top own logic 0.6% routed | release-68b9abc (check-final) |
 | Scan | eight chains per partition | eight per level; flush of placed and routed netlists passes, the assembled top included | check-floorplan, scan-flush at 2feb604; scan-flush-final in release-68b9abc |
-| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 96.6 ps at SS, 69.3 ps at FF (release: 90.5, 69.7); bank alone 84.2 ps, ingress alone 102.3 ps by the sign-off command's clock_skew, the latter by the ECO stage's intended skew (release: 84.6, 43.5) | flat-6b, signoff-bank-6b, signoff-ing-6b; release-68b9abc |
-| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.524% (3.7 mV); top 0.683% (4.8 mV) on VDD and 0.640% on VSS, map in runs/pictures/cck_top.ir.png | signoff-bank-6b, signoff-ing-6b, signoff-top-6b (the release: the same to 0.001%) |
-| Power | about 150 to 175 mW for the checker (estimate) | checker about 152 mW on the workload (the top's run counts 116.9 mW, leaving out the ingress, whose run is not PASS; the release counted 151.7 mW); bank 28.4 mW, ingress 35.2 mW (estimates: typical-only macro views) | signoff-top-6b, signoff-bank-6b, signoff-ing-6b; release-68b9abc |
+| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 109.2 ps at SS (over) and 78.0 ps at FF; bank alone 74.6 ps, ingress alone 108.3 ps, top 88.7 ps by the sign-off command's clock_skew (the ingress's by the ECO stage's intended skew). Before: 96.6 and 69.3 ps flat (flat-6b) | clean-2d3505b; flat-6b |
+| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.439% (3.1 mV); top 0.682% (4.8 mV); map of an earlier run in runs/pictures/cck_top.ir.png | clean-2d3505b (signoff-top-6b: 0.683% on VDD, 0.640% on VSS) |
+| Power | about 150 to 175 mW for the checker (estimate) | checker 152.1 mW on the workload by the top's run, the ingress counted; bank 28.3 mW, ingress 35.5 mW (estimates: typical-only macro views) | clean-2d3505b (the release counted 151.7 mW) |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301; passes in release-68b9abc |
-| Flat timing at SS and FF | boundary paths within budget | run; worst setup -15.9 ps inside the ingress, every scan hop met; against the budgets of the specification, section 15.2, ingress tp_* and ig_* and bank 3's scan_in over at SS, bank 1's vd_* and scan_out at FF (release: most groups over the first budgets) | flat-6b; release-68b9abc |
+| Flat timing at SS and FF | boundary paths within budget | run; worst setup +5.3 ps and hold -0.4 ps inside the ingress; against the budgets of the specification, section 15.2, ingress bk_* and ig_*, bank 2's in_* and bank 3's scan_in over at SS, banks 2 and 3's vd_* at FF | clean-2d3505b; flat-6b |
 
 ## Building and testing
 
