@@ -128,6 +128,12 @@ views are estimates.
    clean-d4672c3    cck_ingress  detail rt.  -69.4     -4,332    +3.4   n/a       0        n/a
    clean-d4672c3    cck_ingress  ECO         n/a       n/a       n/a    0         8,704    n/a
    pa-probe         cck_ingress  ECO         n/a       n/a       n/a    n/a       n/a      n/a
+   clean-2d3505b    cck_ingress  ECO         +5.3      0.0       -0.4   0         0        n/a
+   clean-2d3505b    cck_ingress  sign-off    +5.3      0.0       -0.4   n/a       n/a      n/a
+   clean-2d3505b    cck_bank     sign-off    +8.7      0.0       +9.4   n/a       n/a      n/a
+   clean-2d3505b    cck_top      detail rt.  +12.0     0.0       +5.0   0         0        n/a
+   clean-2d3505b    cck_top      sign-off    +11.8     0.0       +8.6   n/a       n/a      n/a
+   clean-2d3505b    flat         sign-off    +5.3      0.0       -0.4   n/a       n/a      n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
 
 The tenth pass's runs (tenth-pass.rst): clean-d4672c3 is make signoff
@@ -136,7 +142,11 @@ stage, its ingress rows the route and the ECO stage, whose third route in
 one session stayed at the count at which the second had stopped (the
 router's count of violations given). pa-probe ran that ECO stage's edits
 on the same routed ingress and pin access in place of the router (2
-threads). Hold is the worst of SS, TT and FF.
+threads). clean-2d3505b is make signoff continued in that clone at
+2d3505b: the ingress's ECO stage (routed in three sessions, then 196
+threshold swaps) and sign-off, the bank's and the top's sign-off, the
+top's route, and flat timing (its row gives the flat design's worst
+setup at SS and hold at FF). Hold is the worst of SS, TT and FF.
 
 The ninth pass's runs (ninth-pass.rst): clean-bfa13b3 is make signoff
 in a clean clone of bfa13b3, stopped after the ingress's route stage was
