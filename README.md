@@ -67,14 +67,16 @@ empty build folder at one commit. Where each level stands:
   routed with 0 violations, setup +12.0 ps at SS and hold +5.0 ps at FF
   before its ECO stage, +11.8 ps and +8.6 ps after it and in its final
   stage, with one pin 3.4 ps over the slew limit (runs/tenth-pass.rst,
-  section 4).
-- Still open: the ingress's hold (-0.4 ps) and slew (14 pins) after its
-  ECO stage, for a second ECO round; flat timing (-15.9 ps inside the
-  ingress and five port groups over the budgets on the sixth pass's
-  levels, flat-6b); the die area (three attempts recorded); pins that
-  face each other across the top's margins and channels but not on one
-  track; and one run of make signoff from an empty build folder at the
-  closing commit.
+  section 4). `signoff run` ends SIGNOFF FAIL on that pin and on the
+  record's power figure (now renewed), and is open on the ingress's
+  state and the die area (section 6).
+- Still open: the ingress's hold (-0.4 ps) and slew (14 pins) and the
+  top's one slew pin, for a second ECO round; flat timing (+5.3 and
+  -0.4 ps, skew 109.2 ps at SS against 100, six port groups over their
+  budgets; clean-2d3505b); the die area (three attempts recorded); pins
+  that face each other across the top's margins and channels but not on
+  one track; and one run of make signoff from an empty build folder at
+  the closing commit.
 
 The ninth and tenth passes found three things that change how a level
 closes. Setup left after the ECO stage's reroute is taken by swapping
