@@ -16,7 +16,7 @@ define route_level
 .PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
 $(1)-cts:   $(FLOW_BUILD)/$(1)/cts.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/route.odb
-$(1)-eco:   $(FLOW_BUILD)/$(1)/eco.odb
+$(1)-eco:   $(FLOW_BUILD)/$(1)/eco2.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/final.gds
 
 $(FLOW_BUILD)/$(1)/cts.digest: $(FLOW_BUILD)/$(1)/place.odb $$($(1)_HANDOFF_VIEWS) FORCE
@@ -37,8 +37,8 @@ $(FLOW_BUILD)/$(1)/route.odb: $(FLOW_BUILD)/$(1)/route.digest
 	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \
 	    $(OPENROAD) -exit -no_init -log $$(@D)/route.log $(FLOW_DIR)/lib/stage_route.tcl
 
-# ECO on the routed database: the level's own edits, only the touched nets
-# routed again
+# ECO on the routed database, round 1: the level's own edits, only the
+# touched nets routed again
 $(FLOW_BUILD)/$(1)/eco.digest: $(FLOW_BUILD)/$(1)/route.odb $$($(1)_HANDOFF_VIEWS) FORCE
 	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$(filter-out FORCE,$$^) constraints/$(1).func.sdc \
 	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_eco.tcl vt_swap.py) \
@@ -55,7 +55,23 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.digest
 	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; \
 	done; exit 1
 
-$(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco.odb FORCE
+# Round 2 of the stage on round 1's database: slew and hold as its
+# extracted wires show them
+$(FLOW_BUILD)/$(1)/eco2.digest: $(FLOW_BUILD)/$(1)/eco.odb FORCE
+	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$< $(FLOW_BUILD)/$(1)/eco.spef constraints/$(1).func.sdc \
+	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_eco.tcl vt_swap.py clock_tree.tcl) \
+	    $(FLOW_DIR)/$(1)/setup.tcl $(wildcard $(FLOW_DIR)/$(1)/eco2.tcl)
+
+$(FLOW_BUILD)/$(1)/eco2.odb: $(FLOW_BUILD)/$(1)/eco2.digest
+	@for attempt in 1 2 3 4 5; do \
+	    log=$$(@D)/eco2.log; [ $$$$attempt -eq 1 ] || log=$$(@D)/eco2_$$$$attempt.log; \
+	    echo "ECO stage of $(1), round 2, attempt $$$$attempt ($$$$log)"; \
+	    $(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) OPENROAD=$(OPENROAD) ECO_ROUND=2 ECO_ATTEMPT=$$$$attempt \
+	        $(OPENROAD) -exit -no_init -log $$$$log $(FLOW_DIR)/lib/stage_eco.tcl; \
+	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; \
+	done; exit 1
+
+$(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco2.odb FORCE
 	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$< constraints/$(1).func.sdc \
 	    $(addprefix $(FLOW_DIR)/lib/,report.tcl route.tcl finish.tcl clock_tree.tcl stage_finish.tcl stream.py) \
 	    $(FLOW_DIR)/$(1)/setup.tcl

@@ -33,55 +33,8 @@ set skew_margin     20.0
 set port_skew_room  35.0
 set level_advance   40.0
 
-proc clock_pin_of {cell} {
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} { return $pin }
-    }
-    return ""
-}
-
-# The clock buffer that drives a register's clock pin, as a database
-# instance, or "" for none
-proc leaf_of {cell} {
-    set pin [clock_pin_of $cell]
-    if {$pin eq ""} { return "" }
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        if {[string match BUF* [[$inst getMaster] getName]]} { return $inst }
-    }
-    return ""
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-# Register cells on a leaf, as STA cells; none for a leaf that also drives a
-# clock gate or a memory, whose own trees are left as they are
-proc leaf_registers {leaf} {
-    set cells {}
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} { return {} }
-        if {[[$iterm getMTerm] getName] ne "CLK"} continue
-        set cell [sta::find_instance [$inst getName]]
-        if {$cell eq "" || $cell eq "NULL"} { utl::error FLW 104 "No timing cell for [$inst getName]." }
-        lappend cells $cell
-    }
-    return $cells
-}
-
-proc worst_path_slack {args} {
-    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} { return 1e9 }
-    return [get_property [lindex $paths 0] slack]
-}
-
+# clock_pin_of, leaf_of, driver_of, leaf_registers and worst_path_slack
+# are the stage's (flow/lib/stage_eco.tcl)
 set_case_analysis 0 [get_ports scan_en]
 sta::worst_slack_cmd max
 set all_times [lmap pin [all_registers -clock_pins] { clock_pin_arrival [get_full_name $pin] SS }]

@@ -298,16 +298,64 @@ proc slew_violators {} {
     return $pins
 }
 
-proc strengthen_slew_drivers {{rounds 3}} {
-    set block [ord::get_db_block]
+# The specification's slew limit, in ps. Round 2 judges a net that breaks
+# the limit against a fraction of it, so that the reroute of the net has
+# room, and leaves nets within the limit alone.
+set eco_slew_limit 320
+
+# The design's own slew limit in the level's SDC: the top sets the
+# specification's limit on every pin and port; a partition sets none, and
+# its cells' limits (320 ps) stand. A tighter limit set for a while is put
+# back to this, or, for a partition, to a bound above every slew, so that
+# ports stay unjudged as sign-off leaves them.
+proc design_slew_limit {} {
+    set channel [open $::flow_dir/../constraints/$::design.func.sdc]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> value]} {
+        return $value
+    }
+    return 1e6
+}
+
+# Pins over a slew below the limit, read with the design's limit lowered
+# for the while
+proc slew_violators_at {limit} {
+    if {$limit >= $::eco_slew_limit} { return [slew_violators] }
+    set_max_transition $limit [current_design]
+    set pins [slew_violators]
+    set_max_transition [design_slew_limit] [current_design]
+    return $pins
+}
+
+# Nets with a pin over the given slew, by name
+proc nets_over_slew {limit} {
+    set pins [slew_violators_at $limit]
+    set nets [dict create]
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    }
+    return $nets
+}
+
+proc strengthen_slew_drivers {{rounds 3} {fraction 1.0}} {
+    set target [expr {$::eco_slew_limit * $fraction}]
+    set mended [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
+        # nets over the limit, and those already mended while over the target
+        set nets [nets_over_slew $::eco_slew_limit]
+        if {$fraction < 1.0} {
+            dict for {name -} [nets_over_slew $target] {
+                if {[dict exists $mended $name]} { dict set nets $name 1 }
+            }
+        }
         set drivers [dict create]
-        foreach name [slew_violators] {
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} continue
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} continue
-            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict for {name -} $nets {
+            dict set mended $name 1
+            foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
                 dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
             }
         }
@@ -320,9 +368,337 @@ proc strengthen_slew_drivers {{rounds 3}} {
             replace_cell [get_cells $name] $stronger
             incr count
         }
-        utl::info FLW 86 "Slew round $round: [dict size $drivers] drivers, $count made stronger, [sta::max_slew_violation_count] pins over after."
-        if {$count == 0 || [sta::max_slew_violation_count] == 0} break
+        set left [sta::max_slew_violation_count]
+        set short 0
+        dict for {name -} [nets_over_slew $target] {
+            if {[dict exists $mended $name]} { incr short }
+        }
+        utl::info FLW 86 [format "Slew round %d: %d drivers, %d made stronger; %d pins over the limit, %d mended nets over %.0f ps after." \
+            $round [dict size $drivers] $count $left $short $target]
+        if {$count == 0 || ($left == 0 && $short == 0)} break
     }
+}
+
+# ----------------------------------------------------------------------------
+# Far loads of nets near the slew limit
+# ----------------------------------------------------------------------------
+# Stronger drivers leave the pins whose slew the wire itself sets: at the
+# top, a scan flop's QN with a load 76 um north in the top's strip, and a
+# repair buffer's net of 84 um between two channels, both about 19 to 55 fF
+# of wire; in the ingress, a scan-enable net of 24 loads whose two far
+# loads lie about 60 um from its driver (477.5 ps, clean-2d3505b), which
+# three sizes of stronger driver left at 5 pins over the limit. A buffer
+# halfway between the driver and the loads beyond 25 um drives those loads,
+# so that each net carries about half the wire. The top's round 1 picks
+# nets at 90% of the limit, since extraction of the rerouted nets read up
+# to two pins more than the estimates; round 2 picks nets over the limit.
+# At the top the split buffer drives the crossing of a partition on M7,
+# whose thin wire reads up to about 6 kohm: a strong low-Vt buffer
+set slew_buffer_cell BUFx12f_ASAP7_75t_L
+
+# Whether a point, in database units, lies on the level's own rows: inside
+# the core and off every macro block (a partition or a memory). A point
+# within a channel legalizes to that channel's rows.
+proc on_own_rows {px py} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+        return 0
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The point on the level's own rows nearest to halfway along either L-shaped
+# path from the driver to the far loads' centre, in database units, or an
+# empty list. A wire that crosses a partition runs over it on M7 from one
+# channel or margin to the next, so the straight line's halfway point lies
+# over the partition, while one of the two paths runs half its length in a
+# channel.
+proc split_point {dx dy fx fy} {
+    set h [expr {abs($fx - $dx)}]
+    set v [expr {abs($fy - $dy)}]
+    set sx [expr {$fx >= $dx ? 1 : -1}]
+    set sy [expr {$fy >= $dy ? 1 : -1}]
+    set total [expr {$h + $v}]
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+        set d [expr {$fraction * $total}]
+        # Along x first, then along y
+        if {$d <= $h} {
+            set x1 [expr {$dx + $sx * $d}]; set y1 $dy
+        } else {
+            set x1 $fx; set y1 [expr {$dy + $sy * ($d - $h)}]
+        }
+        # Along y first, then along x
+        if {$d <= $v} {
+            set x2 $dx; set y2 [expr {$dy + $sy * $d}]
+        } else {
+            set x2 [expr {$dx + $sx * ($d - $v)}]; set y2 $fy
+        }
+        foreach {x y} [list $x1 $y1 $x2 $y2] {
+            if {[on_own_rows $x $y]} { return [list $x $y] }
+        }
+    }
+    return {}
+}
+
+# A point on the level's rows 1 um outside a macro block's pin, on the
+# side that faces the loads, or an empty list
+proc beside_block_pin {iterm fx fy} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set step $units
+    # The outline edge that the pin lies on
+    set edges [list \
+        [list [expr {abs($px - [$box xMin])}] [expr {[$box xMin] - $step}] $py] \
+        [list [expr {abs($px - [$box xMax])}] [expr {[$box xMax] + $step}] $py] \
+        [list [expr {abs($py - [$box yMin])}] $px [expr {[$box yMin] - $step}]] \
+        [list [expr {abs($py - [$box yMax])}] $px [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] - x y
+    if {[on_own_rows $x $y]} { return [list $x $y] }
+    return {}
+}
+
+proc buffer_far_loads {{fraction 0.9} {reach 25.0} {prefix slew}} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set pins [slew_violators_at [expr {$::eco_slew_limit * $fraction}]]
+    set nets [dict create]
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set nets [get_full_name $net] $net }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set driver_iterm ""
+        set loads {}
+        foreach pin [get_pins -of_objects $net] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL"} continue
+            set box [$iterm getBBox]
+            set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            switch [get_property $pin direction] {
+                output { set driver $xy; set driver_iterm $iterm }
+                input  { lappend loads [list $pin $xy] }
+            }
+        }
+        if {$driver eq ""} continue
+        lassign $driver dx dy
+        set far {}
+        set sx 0
+        set sy 0
+        foreach load $loads {
+            lassign $load pin xy
+            lassign $xy x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach * $units} {
+                lappend far $pin
+                incr sx $x
+                incr sy $y
+            }
+        }
+        if {![llength $far]} continue
+        set fx [expr {$sx / double([llength $far])}]
+        set fy [expr {$sy / double([llength $far])}]
+        # A macro block's output pin (at the top a partition's, which
+        # drives the top's wire through the partition's own port cell,
+        # sized for the load of its budget in the integration notes) gets
+        # the buffer beside the pin, where it takes the wire. Any other
+        # driver gets it halfway along the wire.
+        if {[[[$driver_iterm getInst] getMaster] isBlock]} {
+            set point [beside_block_pin $driver_iterm $fx $fy]
+            set where "beside the block's pin"
+        } else {
+            set point [split_point $dx $dy $fx $fy]
+            set where "halfway"
+        }
+        if {![llength $point]} {
+            utl::info FLW 96 [format "%s: no point %s on the level's rows; left to its driver." $name $where]
+            continue
+        }
+        set mx [expr {[lindex $point 0] / double($units)}]
+        set my [expr {[lindex $point 1] / double($units)}]
+        if {[catch {insert_buffer -buffer_cell $::slew_buffer_cell -load_pins $far -location [list $mx $my] \
+                        -buffer_name ${prefix}_buffer_[expr {$count + 1}] -net_name ${prefix}_net_[expr {$count + 1}]} message]} {
+            utl::warn FLW 95 "$name: no buffer inserted ($message)."
+            continue
+        }
+        incr count
+        utl::info FLW 93 [format "%s: buffer %s at (%.1f, %.1f) drives %d loads beyond %.0f um." $name $where $mx $my [llength $far] $reach]
+    }
+    global_connect
+    utl::info FLW 94 "$count nets near the slew limit split by a buffer; [sta::max_slew_violation_count] pins over after."
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+proc clock_pin_of {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} { return $pin }
+    }
+    return ""
+}
+
+# The clock buffer that drives a register's clock pin, as a database
+# instance, or "" for none
+proc leaf_of {cell} {
+    set pin [clock_pin_of $cell]
+    if {$pin eq ""} { return "" }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[string match BUF* [[$inst getMaster] getName]]} { return $inst }
+    }
+    return ""
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Register cells on a leaf, as STA cells; none for a leaf that also drives a
+# clock gate or a memory, whose own trees are left as they are
+proc leaf_registers {leaf} {
+    set cells {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} { return {} }
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set cell [sta::find_instance [$inst getName]]
+        if {$cell eq "" || $cell eq "NULL"} { utl::error FLW 104 "No timing cell for [$inst getName]." }
+        lappend cells $cell
+    }
+    return $cells
+}
+
+proc worst_path_slack {args} {
+    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} { return 1e9 }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# A delay buffer ahead of a clock pin taken out again: its loads go back to
+# its input net
+proc remove_clock_delay {inst} {
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    set wire [$in_net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# Leaves whose registers' clock arrives more than window ps after the
+# level's mean at SS are brought earlier, where the paths into their
+# registers have the room. A leaf behind delay buffers that an earlier
+# edit put in (clock_skew_delay_*) loses some of them, each worth
+# clock_delay_step; any other leaf is driven from its parent's input net,
+# which takes the parent's delay off (level_advance, about 40 ps at SS).
+# The paths into the leaf's registers must keep margin ps of setup after
+# the move. Hold is repaired after.
+proc pull_late_leaves {window margin advance} {
+    set_case_analysis 0 [get_ports scan_en]
+    sta::worst_slack_cmd max
+    set times {}
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set time [clock_pin_arrival [get_full_name $pin] SS]
+        lappend times $time
+        dict set arrivals [get_full_name [get_cells -of_objects $pin]] $time
+    }
+    set mean [mean $times]
+    set bound [expr {$mean + $window}]
+    # late registers by leaf
+    set leaves [dict create]
+    dict for {name time} $arrivals {
+        if {$time <= $bound} continue
+        set leaf [leaf_of [get_cells $name]]
+        if {$leaf eq ""} continue
+        set key [$leaf getName]
+        dict set leaves $key $leaf
+    }
+    set late 0
+    foreach time $times { if {$time > $bound} { incr late } }
+    utl::info FLW 119 [format "Clock window: mean %.1f ps at SS, %d registers later than %.1f ps on %d leaves." \
+        $mean $late $bound [dict size $leaves]]
+    set pulled 0
+    set removed 0
+    dict for {key leaf} $leaves {
+        set cells [leaf_registers $leaf]
+        if {![llength $cells]} {
+            utl::info FLW 120 "$key also drives a clock gate or a memory, not moved."
+            continue
+        }
+        set high [tcl::mathfunc::max {*}[lmap cell $cells { dict get $arrivals [get_full_name $cell] }]]
+        set excess [expr {$high - $bound}]
+        set into [worst_path_slack -to [get_pins -of_objects $cells -filter "direction == input"]]
+        set parent [driver_of [[$leaf findITerm A] getNet]]
+        if {$parent ne "" && [string match clock_skew_delay_* [$parent getName]]} {
+            # delay buffers in a chain ahead of the leaf
+            set chain {}
+            set driver $parent
+            while {$driver ne "" && [string match clock_skew_delay_* [$driver getName]]} {
+                lappend chain $driver
+                set driver [driver_of [[$driver findITerm A] getNet]]
+            }
+            set count [expr {min([llength $chain], int(ceil($excess / $::clock_delay_step)))}]
+            while {$count > 0 && $into < $count * $::clock_delay_step + $margin} { incr count -1 }
+            if {$count == 0} {
+                utl::info FLW 121 [format "%s: %.1f ps late, paths into it %.1f ps; its delay buffers stay." $key $excess $into]
+                continue
+            }
+            foreach buffer [lrange $chain 0 [expr {$count - 1}]] { remove_clock_delay $buffer }
+            incr removed $count
+            utl::info FLW 122 [format "%s: %.1f ps late, paths into it %.1f ps; %d delay buffers taken out." $key $excess $into $count]
+            continue
+        }
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]
+            || [[$parent findITerm A] getNet] eq "NULL"} {
+            utl::info FLW 121 [format "%s: %.1f ps late; no buffer ahead of it to skip." $key $excess]
+            continue
+        }
+        if {$into < $advance + $margin} {
+            utl::info FLW 121 [format "%s: %.1f ps late, paths into it %.1f ps; not moved." $key $excess $into]
+            continue
+        }
+        set input [$leaf findITerm A]
+        set old_net [$input getNet]
+        set new_net [[$parent findITerm A] getNet]
+        $input disconnect
+        $input connect $new_net
+        foreach net [list $old_net $new_net] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        incr pulled
+        utl::info FLW 122 [format "%s: %.1f ps late, paths into it %.1f ps; driven from %s's input net." \
+            $key $excess $into [$parent getName]]
+    }
+    unset_case_analysis [get_ports scan_en]
+    utl::info FLW 123 "Clock window: $pulled leaves driven one level higher, $removed delay buffers taken out."
 }
 
 # Sizing can work to a margin over 0 ps. The detailed route after the edits
@@ -389,7 +765,7 @@ proc choose_vt_swaps {file} {
 }
 
 proc apply_vt_swaps {file} {
-    set odb $::out_dir/eco.odb
+    set odb $::out_dir/$::eco_stage.odb
     set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
     if {[catch {exec $openroad -python -exit -no_init $::flow_dir/lib/vt_swap.py $odb $file $odb 2>@1} message]} {
         utl::error FLW 114 "Threshold swaps not applied: $message"
@@ -416,17 +792,48 @@ proc eco_slacks {} {
 # lose their wires, the database and the stage's figures are saved, and the
 # session ends with code 3; make starts the stage again with ECO_ATTEMPT
 # one higher, which reads that database and goes straight to the router.
+#
+# The stage runs in two rounds (ECO_ROUND). Round 1 reads the routed
+# database and makes the level's edits (flow/LEVEL/eco.tcl), judged on the
+# routed wires and on estimates for the nets it changes. Those estimates
+# were short of what the reroute gave: on the ingress built from a clean
+# checkout, hold read +10.0 ps after the edits and -0.4 ps extracted again
+# (a capture leaf that the edits delayed, whose clock nets were rerouted),
+# and slew 0 pins over after the edits and 14 extracted again, 11 of them
+# on two scan-enable nets (clean-2d3505b). Round 2 reads round 1's database
+# with its extracted wires and mends only what they show: slew by a buffer
+# for the far loads of a net over the limit, then by stronger drivers,
+# judged against eco_mend_slew_fraction of the limit so that the
+# reroute of their own nets has room, and hold to eco_mend_hold_margin,
+# which covers the new buffers' own short wires. A level's own mends
+# (flow/LEVEL/eco2.tcl) come first. A round with nothing to mend keeps its
+# database as it is.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch $eco_round {
+    1       { set eco_stage eco;  set eco_source route }
+    2       { set eco_stage eco2; set eco_source eco }
+    default { utl::error FLW 118 "ECO round $eco_round: the stage has rounds 1 and 2." }
+}
+set eco_mend_slew_fraction 0.9
+set eco_mend_hold_margin   5
+
+proc mend_extracted {} {
+    buffer_far_loads 1.0 25.0 slew2
+    strengthen_slew_drivers 3 $::eco_mend_slew_fraction
+    repair_hold $::eco_mend_hold_margin 10
+}
+
 set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
-set retry_state $out_dir/eco_retry.tcl
+set retry_state $out_dir/${eco_stage}_retry.tcl
 if {$attempt == 1} {
-    file delete -force $out_dir/eco_retry.odb $retry_state
-    load_stage route
+    file delete -force $out_dir/${eco_stage}_retry.odb $retry_state
+    load_stage $eco_source
     set ::clock_tree_built 1
     read_constraints
     foreach corner $corners {
-        read_spef -corner $corner $out_dir/route.spef
+        read_spef -corner $corner $out_dir/$eco_source.spef
     }
-    report_corners eco_start
+    report_corners ${eco_stage}_start
     set slacks_before [eco_slacks]
     set slew_before   [sta::max_slew_violation_count]
     set before [cell_snapshot]
@@ -444,11 +851,18 @@ if {$attempt == 1} {
     # ------------------------------------------------------------------------
     # Edits
     # ------------------------------------------------------------------------
-    set level_edits $flow_dir/$level/eco.tcl
-    if {![file exists $level_edits]} {
-        utl::error FLW 81 "No edits for $level ($level_edits)."
+    if {$eco_round == 1} {
+        set level_edits $flow_dir/$level/eco.tcl
+        if {![file exists $level_edits]} {
+            utl::error FLW 81 "No edits for $level ($level_edits)."
+        }
+        source $level_edits
+    } else {
+        # The level's own mends ahead of the common ones, if it has any
+        set level_mends $flow_dir/$level/eco2.tcl
+        if {[file exists $level_mends]} { source $level_mends }
+        mend_extracted
     }
-    source $level_edits
     set slacks_edited [eco_slacks]
     set slew_edited   [sta::max_slew_violation_count]
 
@@ -462,13 +876,15 @@ if {$attempt == 1} {
     # A level with no edits keeps its routed database as it is
     if {![llength $changed] && !$removed} {
         check_flow_guards
-        save_stage eco
-        set channel [open $out_dir/eco_summary.rpt w]
+        save_stage $eco_stage
+        set channel [open $out_dir/${eco_stage}_summary.rpt w]
         puts $channel "level              $level"
-        puts $channel "cells_new_changed  0 (routed database kept)"
-        puts $channel "setup_hold         $slacks_before (routed parasitics)"
+        puts $channel "round              $eco_round"
+        puts $channel "cells_new_changed  0 ($eco_source.odb kept)"
+        puts $channel "setup_hold         $slacks_before (extracted wires of $eco_source.odb)"
+        puts $channel "slew_pins          $slew_before"
         close $channel
-        exec cat $out_dir/eco_summary.rpt >@ stdout
+        exec cat $out_dir/${eco_stage}_summary.rpt >@ stdout
         exit
     }
     place_changed_cells $changed
@@ -479,43 +895,43 @@ if {$attempt == 1} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    file delete -force $out_dir/eco_congestion.rpt $out_dir/eco_drc.rpt
+    file delete -force $out_dir/${eco_stage}_congestion.rpt $out_dir/${eco_stage}_drc.rpt
     global_route -end_incremental -allow_congestion -congestion_iterations $route_congestion_iterations \
-        -congestion_report_file $out_dir/eco_congestion.rpt
-    check_overflow eco_congestion.rpt
+        -congestion_report_file $out_dir/${eco_stage}_congestion.rpt
+    check_overflow ${eco_stage}_congestion.rpt
     global_connect
     set changed_count [llength $changed]
     set touched_count [llength $touched]
     set cleared {}
     set route_seconds 0
 } else {
-    if {![file exists $out_dir/eco_retry.odb] || ![file exists $retry_state]} {
-        utl::error FLW 116 "Attempt $attempt of the ECO route has no eco_retry.odb or eco_retry.tcl."
+    if {![file exists $out_dir/${eco_stage}_retry.odb] || ![file exists $retry_state]} {
+        utl::error FLW 116 "Attempt $attempt of the ECO route has no ${eco_stage}_retry.odb or ${eco_stage}_retry.tcl."
     }
-    load_stage eco_retry
+    load_stage ${eco_stage}_retry
     set ::clock_tree_built 1
     read_constraints
     set_routing_layers -signal [join $routing_layers -] -clock M4-[lindex $routing_layers 1]
     source $retry_state
-    utl::info FLW 117 "ECO route attempt $attempt on eco_retry.odb, [llength $cleared] pins cleared so far."
+    utl::info FLW 117 "ECO route attempt $attempt on ${eco_stage}_retry.odb, [llength $cleared] pins cleared so far."
 }
 
 set start [clock seconds]
 # The router can stop on a pin that lost its access point beside a new
 # cell (DRT-1231), on a net that was not touched. The wires of every net
 # around such pins are taken off and the route runs again in a new session.
-set routed [expr {![eco_detailed_route $out_dir/eco_route_$attempt.log \
-    [list -output_drc $out_dir/eco_drc.rpt -droute_end_iter $route_end_iterations -verbose 1] text]}]
+set routed [expr {![eco_detailed_route $out_dir/${eco_stage}_route_$attempt.log \
+    [list -output_drc $out_dir/${eco_stage}_drc.rpt -droute_end_iter $route_end_iterations -verbose 1] text]}]
 set route_seconds [expr {$route_seconds + [clock seconds] - $start}]
 if {!$routed} {
     set pins [pins_without_access $text]
     set new_pins [lmap pin $pins { expr {$pin in $cleared ? [continue] : $pin} }]
     if {$attempt >= 5 || ![llength $new_pins]} {
-        utl::error FLW 88 "Detailed route stopped in attempt $attempt with no new pin without access to clear (eco_route_$attempt.log)."
+        utl::error FLW 88 "Detailed route stopped in attempt $attempt with no new pin without access to clear (${eco_stage}_route_$attempt.log)."
     }
     set count [clear_around_pins $new_pins 2.0]
     lappend cleared {*}$new_pins
-    save_stage eco_retry
+    save_stage ${eco_stage}_retry
     set channel [open $retry_state w]
     foreach name {slacks_before slacks_edited slew_before slew_edited changed_count removed touched_count cleared route_seconds} {
         puts $channel [list set $name [set $name]]
@@ -524,46 +940,47 @@ if {!$routed} {
     utl::warn FLW 89 "Detailed route stopped on [llength $new_pins] pins without access ([join $new_pins {, }]); wires of $count nets around them removed, attempt [expr {$attempt + 1}] in a new session."
     exit 3
 }
-file delete -force $out_dir/eco_retry.odb $retry_state
+file delete -force $out_dir/${eco_stage}_retry.odb $retry_state
 set route_minutes [expr {$route_seconds / 60.0}]
-set channel [open $out_dir/eco_drc.rpt]
+set channel [open $out_dir/${eco_stage}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
+set antennas [check_antennas -report_file $out_dir/${eco_stage}_antennas.rpt]
 set unrouted   [unrouted_nets]
 puts "detailed route: $violations violations, $unrouted nets unrouted, $antennas antenna violations"
 if {$violations > 0 || $unrouted > 0 || $antennas > 0} {
-    save_stage eco_failed
-    utl::error FLW 83 "ECO routing left $violations violations, $unrouted unrouted nets and $antennas antenna violations; database kept as eco_failed.odb."
+    save_stage ${eco_stage}_failed
+    utl::error FLW 83 "ECO routing left $violations violations, $unrouted unrouted nets and $antennas antenna violations; database kept as ${eco_stage}_failed.odb."
 }
 
 check_flow_guards
-save_stage eco
+save_stage $eco_stage
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_corners eco
+extract_corners $eco_stage
 set slacks_routed [eco_slacks]
 set swaps 0
-file delete -force $out_dir/eco_vt_swaps.txt
+file delete -force $out_dir/${eco_stage}_vt_swaps.txt
 if {[lindex $slacks_routed 0] < $eco_swap_margin} {
-    set swaps [choose_vt_swaps $out_dir/eco_vt_swaps.txt]
-    if {$swaps} { apply_vt_swaps $out_dir/eco_vt_swaps.txt }
+    set swaps [choose_vt_swaps $out_dir/${eco_stage}_vt_swaps.txt]
+    if {$swaps} { apply_vt_swaps $out_dir/${eco_stage}_vt_swaps.txt }
 }
-report_stage eco
-report_corners eco
+report_stage $eco_stage
+report_corners $eco_stage
 set slacks_after [eco_slacks]
 
-set channel [open $out_dir/eco_summary.rpt w]
+set channel [open $out_dir/${eco_stage}_summary.rpt w]
 puts $channel "level              $level"
+puts $channel "round              $eco_round (reads $eco_source.odb)"
 puts $channel "cells_new_changed  $changed_count"
 puts $channel "cells_removed      $removed"
 puts $channel "nets_rerouted      $touched_count"
 puts $channel "route_minutes      [format %.1f $route_minutes]"
 puts $channel "route_attempts     $attempt ([llength $cleared] pins without access cleared)"
 puts $channel "route_violations   $violations"
-puts $channel "setup_hold_before  $slacks_before (routed parasitics)"
+puts $channel "setup_hold_before  $slacks_before (extracted wires of $eco_source.odb)"
 puts $channel "setup_hold_edited  $slacks_edited (estimates on the changed nets)"
 puts $channel "setup_hold_routed  $slacks_routed (extracted again)"
 puts $channel "vt_swaps           $swaps (on the extracted wires, routing unchanged)"
@@ -571,4 +988,4 @@ puts $channel "setup_hold_after   $slacks_after (extracted, after the swaps)"
 puts $channel "slew_pins          $slew_before before, $slew_edited after the edits, [sta::max_slew_violation_count] extracted again"
 puts $channel "unbuffered_outputs [llength [unbuffered_output_ports]]"
 close $channel
-exec cat $out_dir/eco_summary.rpt >@ stdout
+exec cat $out_dir/${eco_stage}_summary.rpt >@ stdout

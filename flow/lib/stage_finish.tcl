@@ -8,7 +8,7 @@ source $flow_dir/lib/route.tcl
 source $flow_dir/lib/finish.tcl
 source $flow_dir/lib/clock_tree.tcl
 
-load_stage eco
+load_stage eco2
 set ::clock_tree_built 1
 read_constraints
 
