@@ -114,15 +114,7 @@ dict for {name worst} $launch_worst {
         utl::info FLW 100 [format "%s launches %.1f ps; its port registers at %.1f ps would pass the port skew, not moved." $name $worst $low]
         continue
     }
-    set input [$leaf findITerm A]
-    set old_net [$input getNet]
-    set new_net [[$parent findITerm A] getNet]
-    $input disconnect
-    $input connect $new_net
-    foreach net [list $old_net $new_net] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    drive_from_parent_input $leaf $parent
     lappend advanced $name
     utl::info FLW 101 [format "%s launches %.1f ps, paths into it %.1f ps: driven from %s's input net." \
         $name $worst $into [$parent getName]]

@@ -611,6 +611,20 @@ proc remove_clock_delay {inst} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+# A leaf driven one level higher: its input leaves its parent's output net
+# for the parent's input net, and both nets lose their wires
+proc drive_from_parent_input {leaf parent} {
+    set input [$leaf findITerm A]
+    set old_net [$input getNet]
+    set new_net [[$parent findITerm A] getNet]
+    $input disconnect
+    $input connect $new_net
+    foreach net [list $old_net $new_net] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
 # Leaves whose registers' clock arrives more than window ps after the
 # level's mean at SS are brought earlier, where the paths into their
 # registers have the room. A leaf behind delay buffers that an earlier
@@ -684,15 +698,7 @@ proc pull_late_leaves {window margin advance} {
             utl::info FLW 121 [format "%s: %.1f ps late, paths into it %.1f ps; not moved." $key $excess $into]
             continue
         }
-        set input [$leaf findITerm A]
-        set old_net [$input getNet]
-        set new_net [[$parent findITerm A] getNet]
-        $input disconnect
-        $input connect $new_net
-        foreach net [list $old_net $new_net] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
+        drive_from_parent_input $leaf $parent
         incr pulled
         utl::info FLW 122 [format "%s: %.1f ps late, paths into it %.1f ps; driven from %s's input net." \
             $key $excess $into [$parent getName]]
