@@ -10,7 +10,8 @@ KLAYOUT      ?= klayout
 # Stages after placement
 # ----------------------------------------------------------------------------
 # Digests as in flow.mk: a stage restarts only when its inputs change in
-# content.
+# content. Every stage of the top reads the partitions' hand-off views, so
+# each of its digests takes them.
 define route_level
 
 .PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
@@ -28,8 +29,8 @@ $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.digest
 	$(FLOW_ENV) LEVEL=$(1) OUT_DIR=$$(@D) \
 	    $(OPENROAD) -exit -no_init -log $$(@D)/cts.log $(FLOW_DIR)/lib/stage_cts.tcl
 
-$(FLOW_BUILD)/$(1)/route.digest: $(FLOW_BUILD)/$(1)/cts.odb FORCE
-	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$< constraints/$(1).func.sdc \
+$(FLOW_BUILD)/$(1)/route.digest: $(FLOW_BUILD)/$(1)/cts.odb $$($(1)_HANDOFF_VIEWS) FORCE
+	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$(filter-out FORCE,$$^) constraints/$(1).func.sdc \
 	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_route.tcl) \
 	    $(FLOW_DIR)/$(1)/setup.tcl
 
@@ -57,8 +58,8 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.digest
 
 # Round 2 of the stage on round 1's database: slew and hold as its
 # extracted wires show them
-$(FLOW_BUILD)/$(1)/eco2.digest: $(FLOW_BUILD)/$(1)/eco.odb FORCE
-	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$< $(FLOW_BUILD)/$(1)/eco.spef constraints/$(1).func.sdc \
+$(FLOW_BUILD)/$(1)/eco2.digest: $(FLOW_BUILD)/$(1)/eco.odb $$($(1)_HANDOFF_VIEWS) FORCE
+	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$(filter-out FORCE,$$^) $(FLOW_BUILD)/$(1)/eco.spef constraints/$(1).func.sdc \
 	    $(addprefix $(FLOW_DIR)/lib/,repair.tcl report.tcl route.tcl stage_eco.tcl vt_swap.py clock_tree.tcl) \
 	    $(FLOW_DIR)/$(1)/setup.tcl $(wildcard $(FLOW_DIR)/$(1)/eco2.tcl)
 
@@ -71,8 +72,8 @@ $(FLOW_BUILD)/$(1)/eco2.odb: $(FLOW_BUILD)/$(1)/eco2.digest
 	    status=$$$$?; [ $$$$status -eq 3 ] || exit $$$$status; \
 	done; exit 1
 
-$(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco2.odb FORCE
-	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$< constraints/$(1).func.sdc \
+$(FLOW_BUILD)/$(1)/final.digest: $(FLOW_BUILD)/$(1)/eco2.odb $$($(1)_HANDOFF_VIEWS) FORCE
+	@$(FLOW_DIGEST) $$@ $(ROUTE_COMMON) $$(filter-out FORCE,$$^) constraints/$(1).func.sdc \
 	    $(addprefix $(FLOW_DIR)/lib/,report.tcl route.tcl finish.tcl clock_tree.tcl stage_finish.tcl stream.py) \
 	    $(FLOW_DIR)/$(1)/setup.tcl
 
