@@ -203,30 +203,26 @@ plus the insertion that the partition's routed clock report gives
 (specification, section 14.1). The two tables below hold every clock figure
 of these notes, so that they can be brought up to date in one place.
 Insertion is the mean clock arrival at a level's registers, measured from
-its own clock pin. The tables give the route-2feb604 trees, which the
-release's databases kept. The sixth pass's ECO stage changed the trees
-(runs/sixth-pass.rst): the bank moved nine leaves (insertion 385.1, 280.0
-and 221.7 ps at SS, TT and FF, port skew 36.5 ps), the ingress moved nine
-leaves up and delayed 90 (333.0, 245.7 and 196.4 ps; its own skew 102.3
-ps), and the top took eight delay buffers out of its groups (566.5, 415.2
-and 329.5 ps at its own registers); flat timing on them (flat-6b) reads a
-spread of 96.6 ps at SS and 69.3 ps at FF, with mean register arrivals of
-519.1 to 565.6 ps by level at SS. Those figures come from stage-by-stage
-runs and stand until a make signoff from a clean checkout repeats them.
+its own clock pin. The tables give the trees of cont-62e30f1
+(runs/eleventh-pass.rst): the levels built from a clean checkout by the
+committed flow, with both ECO rounds, continued in one clone (the
+partitions' first ECO round from clean-2d3505b), and signed off except
+for the die area. Earlier trees (route-2feb604, which the release kept,
+and the sixth pass's) are in those runs' records.
 
 .. table:: Clock arrival and insertion (ps)
 
    ==========================================  ===========  ======  ===========  ======================================
    Figure                                      SS           TT      FF           Run
    ==========================================  ===========  ======  ===========  ======================================
-   bank insertion, allowed for by the top      384.4        279.6   221.5        route-2feb604 (final_clock.rpt)
-   ingress insertion, allowed for by the top   328.8        242.7   194.2        route-2feb604 (final_clock.rpt)
-   top insertion at its own registers          543.7        399.8   318.4        route-2feb604, signoff-2feb604
-   arrival at the u_bank0 to u_bank3 clk pins  210.1-221.7  --      --           route-2feb604 (latest of the corners)
-   arrival at the u_ingress clk pin            285.8        --      --           route-2feb604 (latest of the corners)
-   flat mean arrival, top registers            542.9        --      318.1        flat-2feb604
-   flat mean arrival, bank registers           540.8-551.3  --      316.3-325.8  flat-2feb604
-   flat mean arrival, ingress registers        559.9        --      324.4        flat-2feb604
+   bank insertion, allowed for by the top      385.7        280.4   222.2        cont-62e30f1 (final_clock.rpt)
+   ingress insertion, allowed for by the top   324.0        239.5   193.9        cont-62e30f1 (final_clock.rpt)
+   top insertion at its own registers          544.2        400.0   318.5        cont-62e30f1 (final_clock.rpt)
+   arrival at the u_bank0 to u_bank3 clk pins  169.9-187.9  --      --           cont-62e30f1 (latest of the corners)
+   arrival at the u_ingress clk pin            237.3        --      --           cont-62e30f1 (latest of the corners)
+   flat mean arrival, top registers            543.4        --      318.3        cont-62e30f1 (flat timing)
+   flat mean arrival, bank registers           505.3-520.7  --      294.5-313.4  cont-62e30f1 (flat timing)
+   flat mean arrival, ingress registers        510.2        --      302.4        cont-62e30f1 (flat timing)
    ==========================================  ===========  ======  ===========  ======================================
 
 Skew and clock slew are given in the table below, with their limits.
@@ -236,18 +232,23 @@ Skew and clock slew are given in the table below, with their limits.
    =========================================  ==================  =====  ============================
    Figure                                     Value               Limit  Run
    =========================================  ==================  =====  ============================
-   skew across the hierarchy, SS / FF         90.5 / 69.7         100    flat-2feb604
-   skew within the bank                       84.6                --     signoff-2feb604 (clock_skew)
-   skew within the ingress                    43.5                --     signoff-1ba798b (clock_skew)
-   skew within the top's own registers        85.0                --     signoff-2feb604 (clock_skew)
-   port register skew, bank, SS / TT / FF     57.1 / 49.3 / 45.1  50     signoff-2feb604
-   port register skew, ingress, SS / TT / FF  25.2 / 18.4 / 14.0  50     signoff-1ba798b
-   port register skew, top, SS / TT / FF      8.1 / 9.3 / 9.8     50     signoff-2feb604
-   clock slew at TT, bank / ingress / top     43.4 / 44.0 / 39.7  60     signoff-2feb604, signoff-1ba798b
+   skew across the hierarchy, SS / FF         97.2 / 59.1         100    cont-62e30f1 (flat timing)
+   skew within the bank                       74.6                --     cont-62e30f1 (clock_skew)
+   skew within the ingress                    106.2               --     cont-62e30f1 (clock_skew)
+   skew within the top's own registers        89.0                --     cont-62e30f1 (clock_skew)
+   port register skew, bank, SS / TT / FF     33.1 / 20.0 / 17.8  50     cont-62e30f1
+   port register skew, ingress, SS / TT / FF  32.9 / 23.2 / 18.5  50     cont-62e30f1
+   port register skew, top, SS / TT / FF      18.7 / 16.5 / 15.1  50     cont-62e30f1
+   clock slew at TT, bank / ingress / top     48.7 / 30.4 / 38.6  60     cont-62e30f1
    =========================================  ==================  =====  ============================
 
+The skew within a partition is the sign-off command's clock_skew, which
+includes the skew that the ECO stage gives on purpose to failing paths;
+the specification's limit of 100 ps is on the spread across the
+hierarchy, which flat timing measures over every register.
+
 The checker's clock insertion seen from its clk pin is therefore about
-540 to 560 ps at SS and 316 to 326 ps at FF (flat-2feb604). The chip's clock
+505 to 545 ps at SS and 295 to 320 ps at FF (cont-62e30f1). The chip's clock
 tree must deliver clk to the south pin with that insertion allowed for on
 the paths between the checker and the home slices and the trace buffer,
 whose budgets (section 3.1) count from the top registers' mean arrival.
@@ -486,7 +487,16 @@ same run the bank built from a clean checkout is SIGNOFF PASS, and the
 top on those partitions reads +11.8 ps of setup and +8.6 ps of hold at
 sign-off, with one pin 3.4 ps over the slew limit; flat timing reads +5.3
 and -0.4 ps, skew 109.2 ps at SS against 100, and six port groups over
-their budgets (signoff/pending).
+their budgets. The eleventh pass (runs/eleventh-pass.rst) gave the ECO
+stage a second round on the extracted wires of its first, which mends
+only what they show: far loads of nets over the slew limit, drivers,
+hold, and in the ingress the leaves whose registers' clock arrives more
+than 45 ps after the mean (the seen table's row 2, behind cloned leaves,
+had set the flat spread). Continued on the same clone (cont-62e30f1), the
+ingress is SIGNOFF PASS at +5.1 ps of setup and +5.0 ps of hold, the bank
+SIGNOFF PASS, and the top SIGNOFF OPEN on its die area alone, at +11.4
+and +8.5 ps; flat timing reads +5.7 and +5.0 ps with a skew of 97.2 ps at
+SS, and four port groups over their budgets (signoff/pending).
 
 .. table:: Open items
 
@@ -500,9 +510,10 @@ their budgets (signoff/pending).
    ingress    setup -58.1 ps at SS on 197 endpoints in the seen table (since  release-68b9abc;
               -17.5 ps on 43, after the ECO stage's clock skew, on the        signoff-ing-6b;
               release's routing; from a clean checkout the route stage        gr8-rows, eco-ing-7;
-              stops at -190.8 ps, and past that floor -112.9 ps setup and     ing-e40db7a
-              -47.0 ps hold after the ECO stage; with the E4 registers at
-              their drivers it stops at -161.2 ps)
+              stops at -190.8 ps, and past that floor -112.9 ps setup and     ing-e40db7a;
+              -47.0 ps hold after the ECO stage; with the E4 registers at     closed:
+              their drivers it stops at -161.2 ps; closed since: SIGNOFF      cont-62e30f1
+              PASS at +5.1 ps setup, +5.0 ps hold)
    bank       clock slew 103.1 ps at TT on 19 pins when rebuilt from a clean  clean-6081ce4;
               checkout (since: 48.7 ps, 0 pins; setup then -3.3 ps on one     bank8-so
               path)
@@ -510,14 +521,16 @@ their budgets (signoff/pending).
               release's routing after the ECO stage, 3 on the sixth pass's;   signoff-top-6b;
               closed since: 0 with the split buffers on the top's rows)       closed: signoff-top-7
    top        die 70,906 um2 against 66,500 (ingress 99.8 um wide, not 78.6)  release-68b9abc
-   top        the partitions are not signed off (since: the bank is, SIGNOFF  release-68b9abc;
-              PASS; the ingress is open on setup)                             signoff-top-6b
-   checker    flat setup -53.7 ps at SS inside the ingress (since: -15.9 ps)  release-68b9abc;
-                                                                              flat-6b
+   top        the partitions are not signed off (closed since: both SIGNOFF   release-68b9abc;
+              PASS)                                                           closed: cont-62e30f1
+   checker    flat setup -53.7 ps at SS inside the ingress (since: -15.9 ps;  release-68b9abc;
+              closed since: +5.7 ps, hold +5.0 ps, skew 97.2 ps)              flat-6b;
+                                                                              closed: cont-62e30f1
    checker    port groups over their budgets: most groups at the release,     release-68b9abc;
-              against the first budgets; three against the budgets of the     flat-6b
-              specification, section 15.2 (ingress tp_* and ig_*, and a
-              bank's scan_in on the hop from the ingress to bank 3)
+              against the first budgets; now four against the budgets of      cont-62e30f1
+              the specification, section 15.2 (the ingress's ig_* and bank
+              3's scan_in on the hop from the ingress at SS, banks 2 and 3's
+              vd_* at FF)
    checker    pins facing each other across the top's margins and channels    release-68b9abc
               are not all on one track (1,358 of 2,116 pairs off)
    =========  ==============================================================  =======================

@@ -134,7 +134,28 @@ views are estimates.
    clean-2d3505b    cck_top      detail rt.  +12.0     0.0       +5.0   0         0        n/a
    clean-2d3505b    cck_top      sign-off    +11.8     0.0       +8.6   n/a       n/a      n/a
    clean-2d3505b    flat         sign-off    +5.3      0.0       -0.4   n/a       n/a      n/a
+   eco2-ing         cck_ingress  ECO 2       +5.1      0.0       +5.0   0         0        n/a
+   eco2-top-a       cck_top      ECO 2       n/a       n/a       n/a    0         0        n/a
+   eco2-top-b       cck_top      ECO 2       n/a       n/a       n/a    0         0        n/a
+   cont-62e30f1     cck_top      ECO 2       +11.4     0.0       +8.5   0         0        n/a
+   cont-62e30f1     cck_bank     sign-off    +8.7      0.0       +9.4   n/a       n/a      n/a
+   cont-62e30f1     cck_ingress  sign-off    +5.1      0.0       +5.0   n/a       n/a      n/a
+   cont-62e30f1     cck_top      sign-off    +11.4     0.0       +8.5   n/a       n/a      n/a
+   cont-62e30f1     flat         sign-off    +5.7      0.0       +5.0   n/a       n/a      n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+
+The eleventh pass's runs (eleventh-pass.rst): eco2-ing is the ECO stage's
+second round on clean-2d3505b's round-1 ingress (7 threads, by hand with
+make's command line), with 27 threshold swaps after its reroute.
+eco2-top-a is the first try of the second round on clean-2d3505b's top (4
+threads), which routed with 0 violations and then stopped with ORD-0047
+before its reports; eco2-top-b the committed round on the same database
+(3 threads), which ran through; neither is the top that was signed off.
+cont-62e30f1 is make signoff continued in the tenth pass's clone at
+62e30f1 on the partitions' first ECO round of clean-2d3505b: the top's
+second ECO round, the sign-off runs (the partitions' and the top's as
+rerun with the pending rows that nothing failed under removed), and flat
+timing.
 
 The tenth pass's runs (tenth-pass.rst): clean-d4672c3 is make signoff
 in a clean clone of d4672c3; its bank rows are the route and the final
@@ -263,3 +284,4 @@ from partitions without clock trees (section 3 of the placement record).
 * the ingress's repair at global route, E4 registers at their drivers, hold mend, overflow gate, ECO sizing margin: eighth-pass.rst
 * threshold swaps on the routed wires, make signoff at bfa13b3 stopped, the ingress's first global route with 5 extra iterations: ninth-pass.rst
 * the ECO stage's stopped routes, make signoff from clean checkouts of d4672c3 and on at 2d3505b: tenth-pass.rst
+* the ECO stage's second round on the extracted wires, the ingress's late clock leaves, make signoff on at 62e30f1: eleventh-pass.rst

@@ -9,10 +9,10 @@ cck_bank,core_area_um2,8531.05
 cck_bank,die_area_um2,8966.91
 cck_bank,excepted_endpoints,0
 cck_bank,exceptions,2
-cck_bank,hold_slack_ns,0.006499
+cck_bank,hold_slack_ns,0.00939
 cck_bank,period_ns,1
 cck_bank,power_mw,28.3809
-cck_bank,setup_slack_ns,0.016759
+cck_bank,setup_slack_ns,0.008738
 cck_bank,synth_cells,20149
 cck_bank,timed_endpoints,19718
 cck_bank,wire_length_um,217224
@@ -26,10 +26,10 @@ cck_ingress,core_area_um2,19979.5
 cck_ingress,die_area_um2,20348
 cck_ingress,excepted_endpoints,0
 cck_ingress,exceptions,2
-cck_ingress,hold_slack_ns,-0.000429
+cck_ingress,hold_slack_ns,0.005018
 cck_ingress,period_ns,1
 cck_ingress,power_mw,34.9336
-cck_ingress,setup_slack_ns,0.005283
+cck_ingress,setup_slack_ns,0.005122
 cck_ingress,synth_cells,32705
 cck_ingress,timed_endpoints,30348
 cck_ingress,wire_length_um,593587
