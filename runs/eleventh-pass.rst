@@ -350,6 +350,12 @@ gate-level bench with the fixed latency of 13 cycles.
 
 ``signoff run --only lock`` in the working checkout, each level in a
 folder of its own, passes at cck_bank, cck_ingress and cck_top.
+runs/signoff.csv was renewed for the slack figures of all three levels by
+``signoff run signoff/LEVEL.toml --only slack --record`` on the same final
+databases, each in a folder of its own (3 to 8 threads): cck_bank 0.008738
+and 0.00939 ns, cck_ingress 0.005122 and 0.005018 ns, cck_top 0.01138 and
+0.008472 ns (setup and hold); the figures recorded before came from
+earlier runs and had passed the record check within its tolerance.
 
 9 What stays open
 =================

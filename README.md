@@ -8,7 +8,7 @@ misrouted line, an out-of-order store sequence, or a load that returned a value
 older than one its core had already seen). It is built in ASAP7 at 1.0 GHz as a
 top level with one ingress partition and four check banks, with 20 SRAM macros.
 
-![Routed top level: ingress on the west, four banks, top logic on the east](runs/pictures/cck_top.route.png)
+![Routed top level (cont-62e30f1): ingress on the west, four banks, top logic on the east](runs/pictures/cck_top.final-62e30f1.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
