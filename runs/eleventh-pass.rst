@@ -302,7 +302,12 @@ registers (468.6 ps) and its latest. The ingress's bk_* outputs (359.7 of
 budgets; four groups are not: the ingress's ig_* inputs from the top's
 registers at SS, bank 3's scan_in on the hop from the ingress's chain-end
 latches, whose half cycle no budget can give both sides, and banks 2 and
-3's vd_* outputs at FF. They stand in signoff/pending. The self-test's bad
+3's vd_* outputs at FF. They stand in signoff/pending. The ig_* path,
+read in sta on the same inputs (4 threads), has 308.6 ps of slack; its
+source register ig_window[2] stands in the top's east strip (clock at
+580.8 ps), and the wire to the ingress's pin in the west crosses the banks
+through three BUFx12f wire buffers (40.5, 68.8 and 66.5 ps), so the budget
+is missed by the register's place at the top, not by timing. The self-test's bad
 input (the ingress's reset net slowed to 300 ps) adds exactly its one
 miss:
 
