@@ -203,11 +203,12 @@ plus the insertion that the partition's routed clock report gives
 (specification, section 14.1). The two tables below hold every clock figure
 of these notes, so that they can be brought up to date in one place.
 Insertion is the mean clock arrival at a level's registers, measured from
-its own clock pin. The tables give the trees of cont-62e30f1
-(runs/eleventh-pass.rst): the levels built from a clean checkout by the
-committed flow, with both ECO rounds, continued in one clone (the
-partitions' first ECO round from clean-2d3505b), and signed off except
-for the die area. Earlier trees (route-2feb604, which the release kept,
+its own clock pin. The tables give the trees of clean-4b3d09e
+(runs/release-1.1.rst): the levels of release 1.1, built by one run of
+make signoff from an empty build folder with both ECO rounds, and signed
+off except for the top's die area. Its clock reports are the same to the
+byte as those of cont-62e30f1 (runs/eleventh-pass.rst), which these
+tables gave before. Earlier trees (route-2feb604, which the release kept,
 and the sixth pass's) are in those runs' records.
 
 .. table:: Clock arrival and insertion (ps)
@@ -215,14 +216,14 @@ and the sixth pass's) are in those runs' records.
    ==========================================  ===========  ======  ===========  ======================================
    Figure                                      SS           TT      FF           Run
    ==========================================  ===========  ======  ===========  ======================================
-   bank insertion, allowed for by the top      385.7        280.4   222.2        cont-62e30f1 (final_clock.rpt)
-   ingress insertion, allowed for by the top   324.0        239.5   193.9        cont-62e30f1 (final_clock.rpt)
-   top insertion at its own registers          544.2        400.0   318.5        cont-62e30f1 (final_clock.rpt)
-   arrival at the u_bank0 to u_bank3 clk pins  169.9-187.9  --      --           cont-62e30f1 (latest of the corners)
-   arrival at the u_ingress clk pin            237.3        --      --           cont-62e30f1 (latest of the corners)
-   flat mean arrival, top registers            543.4        --      318.3        cont-62e30f1 (flat timing)
-   flat mean arrival, bank registers           505.3-520.7  --      294.5-313.4  cont-62e30f1 (flat timing)
-   flat mean arrival, ingress registers        510.2        --      302.4        cont-62e30f1 (flat timing)
+   bank insertion, allowed for by the top      385.7        280.4   222.2        clean-4b3d09e (final_clock.rpt)
+   ingress insertion, allowed for by the top   324.0        239.5   193.9        clean-4b3d09e (final_clock.rpt)
+   top insertion at its own registers          544.2        400.0   318.5        clean-4b3d09e (final_clock.rpt)
+   arrival at the u_bank0 to u_bank3 clk pins  169.9-187.9  --      --           clean-4b3d09e (latest of the corners)
+   arrival at the u_ingress clk pin            237.3        --      --           clean-4b3d09e (latest of the corners)
+   flat mean arrival, top registers            543.4        --      318.3        clean-4b3d09e (flat timing)
+   flat mean arrival, bank registers           505.3-520.7  --      294.5-313.4  clean-4b3d09e (flat timing)
+   flat mean arrival, ingress registers        510.2        --      302.4        clean-4b3d09e (flat timing)
    ==========================================  ===========  ======  ===========  ======================================
 
 Skew and clock slew are given in the table below, with their limits.
@@ -232,14 +233,14 @@ Skew and clock slew are given in the table below, with their limits.
    =========================================  ==================  =====  ============================
    Figure                                     Value               Limit  Run
    =========================================  ==================  =====  ============================
-   skew across the hierarchy, SS / FF         97.2 / 59.1         100    cont-62e30f1 (flat timing)
-   skew within the bank                       74.6                --     cont-62e30f1 (clock_skew)
-   skew within the ingress                    106.2               --     cont-62e30f1 (clock_skew)
-   skew within the top's own registers        89.0                --     cont-62e30f1 (clock_skew)
-   port register skew, bank, SS / TT / FF     33.1 / 20.0 / 17.8  50     cont-62e30f1
-   port register skew, ingress, SS / TT / FF  32.9 / 23.2 / 18.5  50     cont-62e30f1
-   port register skew, top, SS / TT / FF      18.7 / 16.5 / 15.1  50     cont-62e30f1
-   clock slew at TT, bank / ingress / top     48.7 / 30.4 / 38.6  60     cont-62e30f1
+   skew across the hierarchy, SS / FF         97.2 / 59.1         100    clean-4b3d09e (flat timing)
+   skew within the bank                       74.6                --     clean-4b3d09e (clock_skew)
+   skew within the ingress                    106.2               --     clean-4b3d09e (clock_skew)
+   skew within the top's own registers        89.0                --     clean-4b3d09e (clock_skew)
+   port register skew, bank, SS / TT / FF     33.1 / 20.0 / 17.8  50     clean-4b3d09e
+   port register skew, ingress, SS / TT / FF  32.9 / 23.2 / 18.5  50     clean-4b3d09e
+   port register skew, top, SS / TT / FF      18.7 / 16.5 / 15.1  50     clean-4b3d09e
+   clock slew at TT, bank / ingress / top     48.7 / 30.4 / 38.6  60     clean-4b3d09e
    =========================================  ==================  =====  ============================
 
 The skew within a partition is the sign-off command's clock_skew, which
@@ -248,7 +249,7 @@ the specification's limit of 100 ps is on the spread across the
 hierarchy, which flat timing measures over every register.
 
 The checker's clock insertion seen from its clk pin is therefore about
-505 to 545 ps at SS and 295 to 320 ps at FF (cont-62e30f1). The chip's clock
+505 to 545 ps at SS and 295 to 320 ps at FF (clean-4b3d09e). The chip's clock
 tree must deliver clk to the south pin with that insertion allowed for on
 the paths between the checker and the home slices and the trace buffer,
 whose budgets (section 3.1) count from the top registers' mean arrival.
@@ -452,7 +453,12 @@ every macro clock pin is gated by its access (specification, section 17).
 9 Open items
 ============
 
-The design is not signed off. The items open at release 1.0 are listed
+At release 1.1 the bank and the ingress are signed off, and the top is
+not, on its die area alone; flat timing's port budgets and the pin
+line-up stay open as well. Release 1.1's run, clean-4b3d09e
+(runs/release-1.1.rst), is make signoff from an empty build folder at
+4b3d09e, and gave the figures of cont-62e30f1 below to the tenth of a ps.
+The items open at release 1.0 are listed
 below from the pending list of the sign-off configuration and the project
 status, with the runs that found them; release-68b9abc, the make signoff
 run from a clean checkout of the release (runs/release-1.0.rst), gave the

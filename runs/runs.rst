@@ -142,7 +142,21 @@ views are estimates.
    cont-62e30f1     cck_ingress  sign-off    +5.1      0.0       +5.0   n/a       n/a      n/a
    cont-62e30f1     cck_top      sign-off    +11.4     0.0       +8.5   n/a       n/a      n/a
    cont-62e30f1     flat         sign-off    +5.7      0.0       +5.0   n/a       n/a      n/a
+   clean-4b3d09e    cck_bank     sign-off    +8.7      0.0       +9.4   n/a       n/a      n/a
+   clean-4b3d09e    cck_ingress  ECO 2       +5.1      0.0       +5.0   0         0        n/a
+   clean-4b3d09e    cck_ingress  sign-off    +5.1      0.0       +5.0   n/a       n/a      n/a
+   clean-4b3d09e    cck_top      ECO 2       +11.4     0.0       +8.5   0         0        n/a
+   clean-4b3d09e    cck_top      sign-off    +11.4     0.0       +8.5   n/a       n/a      n/a
+   clean-4b3d09e    flat         sign-off    +5.7      0.0       +5.0   n/a       n/a      n/a
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+
+The release 1.1 runs (release-1.1.rst): clean-4b3d09e is make signoff
+from an empty build folder in a fresh clone of 4b3d09e, which built every
+level from synthesis and gave the figures of the tenth and eleventh
+passes' runs to the tenth of a ps; its rows are the ingress's and the
+top's second ECO round, the sign-off runs of every level and flat timing.
+The release bars' runs on its results (``signoff run --release``) gave the
+same figures. Hold is the worst of SS, TT and FF.
 
 The eleventh pass's runs (eleventh-pass.rst): eco2-ing is the ECO stage's
 second round on clean-2d3505b's round-1 ingress (7 threads, by hand with
@@ -285,3 +299,4 @@ from partitions without clock trees (section 3 of the placement record).
 * threshold swaps on the routed wires, make signoff at bfa13b3 stopped, the ingress's first global route with 5 extra iterations: ninth-pass.rst
 * the ECO stage's stopped routes, make signoff from clean checkouts of d4672c3 and on at 2d3505b: tenth-pass.rst
 * the ECO stage's second round on the extracted wires, the ingress's late clock leaves, make signoff on at 62e30f1: eleventh-pass.rst
+* make signoff from an empty build folder at 4b3d09e and release 1.1: release-1.1.rst

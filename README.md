@@ -8,7 +8,7 @@ misrouted line, an out-of-order store sequence, or a load that returned a value
 older than one its core had already seen). It is built in ASAP7 at 1.0 GHz as a
 top level with one ingress partition and four check banks, with 20 SRAM macros.
 
-![Routed top level (cont-62e30f1): ingress on the west, four banks, top logic on the east](runs/pictures/cck_top.final-62e30f1.png)
+![Routed top level of release 1.1 (clean-4b3d09e, the same picture as cont-62e30f1): ingress on the west, four banks, top logic on the east](runs/pictures/cck_top.final-62e30f1.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -18,60 +18,41 @@ models in [doc/models.rst](doc/models.rst). Runs are recorded in
 
 ## Status
 
-Release 1.0 (tag v1.0) is **not signed off**. It is the design as built by
-one run of `make signoff` from a clean checkout of commit 68b9abc, which
-rebuilt every level to GDS, ran `signoff run` at every level and the
-project's own checks, and reproduced every figure of the earlier
-stage-by-stage runs (runs/release-1.0.rst). Each level ends its sign-off
-run SIGNOFF OPEN, every failure on a row of `signoff/pending`, and
-`signoff run --release`, which takes no open item, ends SIGNOFF FAIL on
-those same items. What stays open: the ingress misses setup by 58.1 ps in
-its seen table, and its strip is 99.8 um wide rather than 78.6, so the die
-misses its area goal; the bank's late port registers (port skew 57.1 ps)
-and its eight scan_out port buffers; four pins over the slew limit at the
-top; flat timing, which shows the specification's port budgets too tight
-for the levels as built; and pins that face each other across the top's
-margins and channels but not on one track. The RTL is frozen at commit
-fa4693e (specification, section 19); its simulation-only assertions have
-since been qualified by reset, with the synthesized netlists unchanged.
+Release 1.1 (tag v1.1) is the design as built by one run of `make signoff`
+from an empty build folder in a fresh clone of commit 4b3d09e
+(clean-4b3d09e, runs/release-1.1.rst), which rebuilt every level to GDS,
+ran `signoff run` at every level and the project's own checks, and
+repeated every figure of the stage-by-stage runs of the tenth and
+eleventh passes: each stage's report, each sign-off figure and the flat
+timing reports are the same. `signoff run --release` then ran at every
+level on its results. Where each level stands:
 
-Since the release, seven passes of runs (runs/fifth-pass.rst to
-runs/eleventh-pass.rst) have changed the flow. The earlier passes worked on
-copies of the release's routed databases; from the seventh on, each level
-is built from scratch by the committed flow. The run of `make signoff`
-from a clean checkout of d4672c3 built both partitions to their ECO
-stages and failed there on the ingress (clean-d4672c3); it was continued
-in the same clone at 2d3505b (clean-2d3505b, runs/tenth-pass.rst) and,
-with the ECO stage's second round, at 62e30f1 (cont-62e30f1,
-runs/eleventh-pass.rst, section 4), on the partitions' first ECO round of
-clean-2d3505b. That is a run continued on the clone's earlier stages, not
-a whole run from an empty build folder at one commit. Where each level
-stands:
+- **Bank**: **signed off**. `signoff run` and `signoff run --release` end
+  SIGNOFF PASS, all 27 checks that apply passing: setup +8.7 ps at SS,
+  hold +9.4 ps at FF (clean-4b3d09e, runs/release-1.1.rst, sections 3
+  and 6).
+- **Ingress**: **signed off**. `signoff run` and `signoff run --release`
+  end SIGNOFF PASS, all 27 checks that apply passing: setup +5.1 ps at SS,
+  hold +5.0 ps at FF, no pin over the slew limit, after the ECO stage's
+  two rounds (clean-4b3d09e, sections 2, 3 and 6).
+- **Top**: **not signed off**. `signoff run` ends SIGNOFF OPEN with every
+  check that applies passing but the die area goal, which is open on its
+  pending row (70,906 um2 against 66,500, three attempts recorded), and
+  `signoff run --release` ends SIGNOFF FAIL on that goal alone: setup
+  +11.4 ps at SS, hold +8.5 ps at FF, IR drop 0.682% against 2.25%
+  (clean-4b3d09e, sections 3 and 6).
+- Still open: the die area; flat timing, which meets setup (+5.7 ps), hold
+  (+5.0 ps) and the skew limit (97.2 ps at SS against 100) but shows four
+  port groups over their budgets (section 4); and pins that face each
+  other across the top's margins and channels but not on one track
+  (section 5). Each stands in `signoff/pending`.
 
-- **Bank**: **SIGNOFF PASS** built from a clean checkout by make
-  (cont-62e30f1, as clean-2d3505b): `signoff run` passes all 27 checks
-  that apply, with setup +8.7 ps at SS and hold +9.4 ps at FF
-  (runs/eleventh-pass.rst, section 5).
-- **Ingress**: **SIGNOFF PASS** built from a clean checkout by make with
-  the ECO stage's second round (cont-62e30f1): all 27 checks that apply
-  pass, with setup +5.1 ps at SS, hold +5.0 ps at FF and no pin over the
-  slew limit (runs/eleventh-pass.rst, sections 2 and 5). The run within
-  make signoff failed only on its two pending rows, under which nothing
-  failed any more; with the rows removed, `signoff run` on the same
-  database passes.
-- **Top**: built on these partitions by the same run: setup +11.4 ps at
-  SS and hold +8.5 ps at FF after its second ECO round, no pin over the
-  slew limit (section 4). `signoff run` passes every check but the die
-  area goal, which is open on its pending row; its run within make signoff
-  and a second run failed only on pending rows under which nothing failed
-  any more (the slew pin, and the ingress's state), both removed (section
-  6).
-- Still open: the die area (three attempts recorded); flat timing, which
-  meets setup (+5.7 ps), hold (+5.0 ps) and the skew limit (97.2 ps at SS
-  against 100) but shows four port groups over their budgets
-  (cont-62e30f1, section 7); pins that face each other across the top's
-  margins and channels but not on one track; and one run of make signoff
-  from an empty build folder at the closing commit.
+Release 1.0 (tag v1.0, runs/release-1.0.rst) was built the same way at
+commit 68b9abc and signed off no level. Between the two releases, seven
+passes of runs (runs/fifth-pass.rst to runs/eleventh-pass.rst) changed the
+flow; the RTL is frozen at commit fa4693e (specification, section 19), and
+its simulation-only assertions have since been qualified by reset, with
+the synthesized netlists unchanged.
 
 The ninth to eleventh passes found four things that change how a level
 closes. Setup left after the ECO stage's reroute is taken by swapping
@@ -96,53 +77,52 @@ which mends only what they show, closed all three on the ingress
 |---|---|
 | Specification, interface, review table, protocol models | closed |
 | RTL at full size, bench and reference model | closed; RTL frozen at fa4693e |
-| Mutants and coverage | release run: bank 29 of 30 and 20 of 20 (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
+| Mutants and coverage | clean-4b3d09e under the release bars: bank 29 of 30 and 20 of 20 control mutants (test=epochs), ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20 (bars 26 and 14; signoff-c1394ee had 28 and 20 at the top); each survivor and why the bench does not catch it in runs/mutants.rst; coverage 100% |
 | Synthesis and placement of every level | closed |
-| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** built from a clean checkout by make (cont-62e30f1, runs/eleventh-pass.rst, section 5; as clean-2d3505b): 0 router violations, setup +8.7 ps at SS, hold +9.4 ps at FF. Earlier: SIGNOFF PASS on a copy of the release's routing (signoff-bank-6b); in the release (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers |
-| Ingress: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS** built from a clean checkout by make with the ECO stage's second round (cont-62e30f1, runs/eleventh-pass.rst, sections 2 and 5): setup +5.1 ps at SS, hold +5.0 ps at FF, no pin over the slew limit, 0 router violations; 99.8 um wide. Earlier: SIGNOFF FAIL on hold (-0.4 ps) and 14 slew pins after one ECO round (clean-2d3505b); SIGNOFF OPEN on setup at -17.5 ps on a copy of the release's routing (signoff-ing-6b); -58.1 ps in the release |
-| Top: routing, ECO, GDS, hand-off views | closed to GDS on the partitions built by make (cont-62e30f1, runs/eleventh-pass.rst, section 4): 0 router violations; flow setup +11.4 ps at SS, hold +8.5 ps at FF after the ECO stage's second round, no pin over the slew limit (clean-2d3505b after one round: +11.8 and +8.6 ps, one slew pin) |
-| Top: sign-off | SIGNOFF OPEN on the die area goal alone (cont-62e30f1, runs/eleventh-pass.rst, section 6): setup +11.4 ps, hold +8.5 ps, slew, clocks, IR (0.682%) and the partitions' sign-off pass; the run within make signoff failed only on two pending rows under which nothing failed any more, since removed. Before: SIGNOFF FAIL on one slew pin (clean-2d3505b); SIGNOFF OPEN on earlier routings (signoff-top-6b, signoff-top-7) and in the release |
-| Flat timing at SS and FF, skew across the hierarchy | run (cont-62e30f1, runs/eleventh-pass.rst, section 7): worst setup +5.7 ps at SS and hold +5.0 ps at FF, skew 97.2 ps at SS and 59.1 ps at FF within 100; against the budgets of the specification, section 15.2, two groups over at SS and two at FF (signoff/pending); its self-test passes. Before: +5.3 and -0.4 ps, skew 109.2 ps (clean-2d3505b); -15.9 and +2.5 ps, skew 96.6 ps (flat-6b) |
-| Static IR drop | bank 0.485% and ingress 0.439% against 0.75%; top 0.682% (VDD) and 0.639% (VSS) against 2.25% (cont-62e30f1) |
+| Bank: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS**, and PASS under the release bars (clean-4b3d09e, runs/release-1.1.rst, sections 3 and 6): 0 router violations, setup +8.7 ps at SS, hold +9.4 ps at FF; the same figures as cont-62e30f1 and clean-2d3505b. In release 1.0 (release-68b9abc) SIGNOFF OPEN on port skew (57.1 ps) and 8 scan_out port buffers |
+| Ingress: routing, ECO, GDS, hand-off views, sign-off | **SIGNOFF PASS**, and PASS under the release bars (clean-4b3d09e, sections 2, 3 and 6): setup +5.1 ps at SS, hold +5.0 ps at FF, no pin over the slew limit, 0 router violations, after the ECO stage's two rounds; 99.8 um wide. The same figures as cont-62e30f1 (runs/eleventh-pass.rst, sections 2 and 5). In release 1.0, setup -58.1 ps |
+| Top: routing, ECO, GDS, hand-off views | closed to GDS on the partitions built in the same run (clean-4b3d09e, section 2): 0 router violations; flow setup +11.4 ps at SS, hold +8.5 ps at FF after the ECO stage's second round, no pin over the slew limit |
+| Top: sign-off | SIGNOFF OPEN on the die area goal alone, and SIGNOFF FAIL on it alone under the release bars (clean-4b3d09e, sections 3 and 6): setup +11.4 ps, hold +8.5 ps, slew, clocks, IR (0.682%) and the partitions' sign-off pass. In release 1.0, SIGNOFF OPEN on slew, the partitions' state and the die area |
+| Flat timing at SS and FF, skew across the hierarchy | run (clean-4b3d09e, section 4): worst setup +5.7 ps at SS and hold +5.0 ps at FF, skew 97.2 ps at SS and 59.1 ps at FF within 100; against the budgets of the specification, section 15.2, two groups over at SS and two at FF (signoff/pending); its self-test passes. In release 1.0: setup -53.7 ps, 16 groups over at SS and 9 at FF |
+| Static IR drop | bank 0.485% and ingress 0.439% against 0.75%; top 0.682% (VDD) and 0.639% (VSS) against 2.25% (clean-4b3d09e) |
 | Four-state reset simulation of the RTL, scan flush of placed netlists | closed |
-| Final floorplan and scan checks of the routed levels | pass at every level (release-68b9abc); the routed top with its partitions' netlists flushes every chain |
-| make signoff from a clean checkout | run at 68b9abc (release-68b9abc, runs/release-1.0.rst): 17 of 19 steps pass, and the two others fail on pending rows. Run at d4672c3 (clean-d4672c3, runs/tenth-pass.rst, section 1): failed in the ingress's ECO stage, and continued in the same clone at 2d3505b (clean-2d3505b, sections 3 to 6) and at 62e30f1 (cont-62e30f1, runs/eleventh-pass.rst, section 8: 15 of 19 steps pass; the partitions' and the top's sign-off failed only on pending rows since removed, flat timing and the pin line-up on open items); earlier runs at 6081ce4 and bfa13b3 failed or were stopped (runs/seventh-pass.rst, runs/ninth-pass.rst). No run from an empty build folder at one commit has finished since the release |
-| Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest (built from the clean checkout at 68b9abc), doc/integration.rst |
-| Release 1.0 | tagged v1.0 on the commit that records the release run; not signed off: `signoff run --release` ends SIGNOFF FAIL at every level on the open items (runs/release-1.0.rst) |
+| Final floorplan and scan checks of the routed levels | pass at every level (clean-4b3d09e); the routed top with its partitions' netlists flushes every chain |
+| make signoff from a clean checkout | run once from an empty build folder at 4b3d09e (clean-4b3d09e, runs/release-1.1.rst, section 1): 17 of 19 steps pass, and the two others, flat timing and the pin line-up, fail on their pending rows. Run at 68b9abc for release 1.0 (release-68b9abc, runs/release-1.0.rst). Runs between them failed, were stopped or were continued on earlier stages (runs/seventh-pass.rst, ninth-pass.rst, tenth-pass.rst, eleventh-pass.rst) |
+| Pin tables, hand-off folder, integration notes | pin tables and their check (fails three line-up checks, signoff/pending), make handoff with its manifest (built from the clean checkout at 4b3d09e, clean-4b3d09e), doc/integration.rst |
+| Releases | 1.1: tagged v1.1 on the commit that records its run (runs/release-1.1.rst); bank and ingress signed off, the top not (die area). 1.0: tagged v1.0 (runs/release-1.0.rst); no level signed off |
 
 ## Targets and measured results
 
 Each figure names the run that produced it; run names are in the run table
-(runs/runs.rst). release-68b9abc is the one run of make signoff from a clean
-checkout of commit 68b9abc that release 1.0 rests on (runs/release-1.0.rst);
-where an earlier run gave the same figure it is named beside it. The sixth
-pass's runs (signoff-bank-6b, signoff-ing-6b, signoff-top-6b, flat-6b;
-runs/sixth-pass.rst) ran the changed flow stage by stage on copies of the
-release's databases, at the commit that records them, and are given beside
-the release's figures where they differ. Timing is at SS (setup) and FF
-(hold) in mode func with scan, clock gates, 5% OCV and 30 ps setup
+(runs/runs.rst). clean-4b3d09e is the one run of make signoff from an
+empty build folder at commit 4b3d09e that release 1.1 rests on
+(runs/release-1.1.rst); where the stage-by-stage runs before it gave the
+same figure, they are named beside it, and release 1.0's figure
+(release-68b9abc) is given where it differs. Timing is at SS (setup) and
+FF (hold) in mode func with scan, clock gates, 5% OCV and 30 ps setup
 uncertainty. Figures that rest on the memories' typical-only views are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS | bank built from a clean checkout: sign-off setup +8.7 ps at SS, hold +9.4 ps at FF (on a copy of the release's routing: +16.8 and +6.5; release: +10.3, +7.6) | cont-62e30f1 (as clean-2d3505b); signoff-bank-6b; release-68b9abc |
-| | | ingress built from a clean checkout with two ECO rounds: sign-off setup +5.1 ps at SS, hold +5.0 ps at FF (one round: +5.3, -0.4; on a copy of the release's routing: -17.5 and +2.5; release: -58.1, +8.5) | cont-62e30f1; clean-2d3505b; signoff-ing-6b; release-68b9abc |
-| | | top on the partitions built by make: sign-off setup +11.4 ps at SS, hold +8.5 ps at FF; flat: +5.7 ps at SS, +5.0 ps at FF (cont-62e30f1). One ECO round: +11.8, +8.6; flat +5.3, -0.4 (clean-2d3505b). On earlier partitions: +11.9, +10.0; flat -15.9, +2.5 (signoff-top-6b, flat-6b); release: +7.9, +9.2; flat -53.7, +6.6 | cont-62e30f1; clean-2d3505b; signoff-top-6b, flat-6b; release-68b9abc |
-| Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | release-68b9abc: signoff bench at every level and make gate-bench |
-| Throughput | 8 events a cycle | 8000 events a kilocycle | release-68b9abc: signoff bench |
-| Cells, bank | 20,000 estimate | 24,032 routed (20,149 synthesized) | release-68b9abc (as route-2feb604) |
-| Cells, ingress | 25,000 estimate (32,000 corrected) | 43,513 after the ECO stage (32,705 synthesized; release: 42,480) | signoff-ing-6b; release-68b9abc |
-| Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,598 after the ECO stage (4,917 synthesized) | release-68b9abc (as eco-fff24d4) |
-| Utilization | banks 52%, ingress 54% at start | bank 57.7% routed; ingress 45.4% routed and 45.5% after the ECO stage, at 99.8 um (54% at 78.6 um did not route, runs/third-pass.rst section 1) | route-2feb604; release-68b9abc |
-| Top outline | about 1.5 to 1, channels at most 10 um; die at most 66,500 um2 | 334.5 x 212.0 um (1.58), 70,906 um2, 8.064 um channels; the area goal is missed (signoff/pending) | floorplan, commit 2feb604; release-68b9abc |
-| SLVT share | at most 25% | bank 0.0%, ingress 0.1%, top own logic 0.6% routed | release-68b9abc (check-final) |
-| Scan | eight chains per partition | eight per level; flush of placed and routed netlists passes, the assembled top included | check-floorplan, scan-flush at 2feb604; scan-flush-final in release-68b9abc |
-| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 97.2 ps at SS and 59.1 ps at FF; bank alone 74.6 ps, ingress alone 106.2 ps, top 89.0 ps by the sign-off command's clock_skew. Before: 109.2 and 78.0 ps flat (clean-2d3505b), 96.6 and 69.3 ps (flat-6b) | cont-62e30f1; clean-2d3505b; flat-6b |
-| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.439% (3.1 mV); top 0.682% (4.8 mV); map of an earlier run in runs/pictures/cck_top.ir.png | cont-62e30f1 (signoff-top-6b: 0.683% on VDD, 0.640% on VSS) |
-| Power | about 150 to 175 mW for the checker (estimate) | checker 152.1 mW on the workload by the top's run, the ingress counted; bank 28.3 mW, ingress 35.5 mW (estimates: typical-only macro views) | cont-62e30f1, as clean-2d3505b (the release counted 151.7 mW) |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, commit 56ef301; passes in release-68b9abc |
-| Flat timing at SS and FF | boundary paths within budget | run; worst setup +5.7 ps and hold +5.0 ps; against the budgets of the specification, section 15.2, the ingress's ig_* and bank 3's scan_in over at SS, banks 2 and 3's vd_* at FF | cont-62e30f1; clean-2d3505b; flat-6b |
+| Clock | 1.0 GHz at SS | bank: sign-off setup +8.7 ps at SS, hold +9.4 ps at FF (release 1.0: +10.3, +7.6) | clean-4b3d09e (as cont-62e30f1, clean-2d3505b); release-68b9abc |
+| | | ingress, after the ECO stage's two rounds: sign-off setup +5.1 ps at SS, hold +5.0 ps at FF (release 1.0: -58.1, +8.5) | clean-4b3d09e (as cont-62e30f1); release-68b9abc |
+| | | top: sign-off setup +11.4 ps at SS, hold +8.5 ps at FF; flat: +5.7 ps at SS, +5.0 ps at FF (release 1.0: +7.9, +9.2; flat -53.7, +6.6) | clean-4b3d09e (as cont-62e30f1); release-68b9abc |
+| Latency | fixed, at most 15 cycles | 13 cycles, also counted on the routed netlists of the assembled top | clean-4b3d09e: signoff bench at every level and make gate-bench |
+| Throughput | 8 events a cycle | 8000 events a kilocycle | clean-4b3d09e: signoff bench |
+| Cells, bank | 20,000 estimate | 23,941 routed (20,149 synthesized) | clean-4b3d09e (sign-off and check-final) |
+| Cells, ingress | 25,000 estimate (32,000 corrected) | 43,789 routed, after the ECO stage (32,705 synthesized) | clean-4b3d09e |
+| Cells, top own logic | 9,000 estimate (5,000 corrected) | 9,499 routed, after the ECO stage (4,917 synthesized); 111,136 synthesized logic cells in the whole checker, every partition copy counted (the sign-off command's all_levels_cells) | clean-4b3d09e |
+| Utilization | banks 52%, ingress 54% at start | bank 57.6% and ingress 46.0% routed, the ingress at 99.8 um (54% at 78.6 um did not route, runs/third-pass.rst section 1) | clean-4b3d09e |
+| Top outline | about 1.5 to 1, channels at most 10 um; die at most 66,500 um2 | 334.5 x 212.0 um (1.58), 70,906 um2, 8.064 um channels; the area goal is missed (signoff/pending) | floorplan, commit 2feb604; clean-4b3d09e |
+| SLVT share | at most 25% | bank 0.1% (16 cells), ingress 0.6% (270), top own logic 0.4% (38) routed | clean-4b3d09e (check-final) |
+| Scan | eight chains per partition | eight per level; flush of placed and routed netlists passes, the assembled top included | check-floorplan, scan-flush at 2feb604; scan-flush-final in clean-4b3d09e |
+| Skew across the hierarchy | within 100 ps | flat: register clock arrivals spread 97.2 ps at SS and 59.1 ps at FF; bank alone 74.6 ps, ingress alone 106.2 ps, top 89.0 ps by the sign-off command's clock_skew | clean-4b3d09e (as cont-62e30f1) |
+| Static IR drop | 0.75% per partition, 2.25% top | bank 0.485% (3.4 mV), ingress 0.439% (3.1 mV); top 0.682% (4.8 mV) on VDD and 0.639% on VSS; map in runs/pictures/cck_top.ir.png | clean-4b3d09e |
+| Power | about 150 to 175 mW for the checker (estimate) | checker 152.1 mW on the workload by the top's run, the ingress counted; bank 28.3 mW, ingress 35.5 mW (estimates: typical-only macro views) | clean-4b3d09e (release 1.0: 151.7 mW) |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | clean-4b3d09e (release bars) |
+| Mutants | the sign-off command's bars, 26 of 30 and 14 of 20 | bank 29 of 30 and 20 of 20 control mutants, ingress 29 of 30 and 17 of 20, top 26 of 30 and 17 of 20; each survivor in runs/mutants.rst | clean-4b3d09e (release bars) |
+| Flat timing at SS and FF | boundary paths within budget | run; worst setup +5.7 ps and hold +5.0 ps; against the budgets of the specification, section 15.2, the ingress's ig_* and bank 3's scan_in over at SS, banks 2 and 3's vd_* at FF (signoff/pending) | clean-4b3d09e (as cont-62e30f1) |
 
 ## Building and testing
 
