@@ -551,6 +551,29 @@ pins behind its own levels, nearly doubling the insertion. Delay buffers
 ahead of the early groups then bring the top's registers and each partition
 (pin arrival plus insertion) to one latency at SS.
 
+A partition's insertion, as the top counts it, is the mean arrival at its
+registers measured from its clock pin with no driver on that pin, which
+the session that writes its hand-off view at each corner records beside
+the view. The partition's own clock report counts from the driving cell
+that its SDC puts on the clock port (a BUFx4f); the top, which already
+counts its own buffer at the pin, would count a driver twice. For the
+partitions of clean-4b3d09e the two measures are (the second from their
+hand-off views written again, runs/twelfth-pass.rst, section 1):
+
+.. table:: Partition insertion by the two measures (ps)
+
+   =========  ======================  =====================
+   Partition  Own clock report         From the pin, no
+              SS / TT / FF             driver SS / TT / FF
+   =========  ======================  =====================
+   bank       385.7 / 280.4 / 222.2    344.8 / 258.1 / 208.5
+   ingress    324.0 / 239.5 / 193.9    286.7 / 220.5 / 182.3
+   =========  ======================  =====================
+
+Balanced on the first measure, the top's registers arrived 23 to 38 ps
+after the banks' at SS and 5 to 24 ps after them at FF in flat timing of
+clean-4b3d09e.
+
 Clock gates are ICGx1_ASAP7_75t_R cells behind cck_clock_gate. Their test
 enable is scan_en, so every gate passes the clock in mode shift. Each macro
 clock pin is gated by its access, because the macros' clock energy dominates

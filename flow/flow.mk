@@ -105,13 +105,15 @@ $(FLOW_BUILD)/$(1)/$(1)_SS.lib: $(FLOW_BUILD)/$(1)/handoff_views.digest
 	done
 
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1)_SS.lib
+$(FLOW_BUILD)/$(1)/$(1)_SS_clock.txt: $(FLOW_BUILD)/$(1)/$(1)_SS.lib
 
 endef
 
 cck_top_PARTITION_VIEWS := $(foreach partition,cck_bank cck_ingress,\
     $(FLOW_BUILD)/$(partition)/trial/$(partition).lef $(FLOW_BUILD)/$(partition)/trial/$(partition)_SS.lib)
 cck_top_HANDOFF_VIEWS   := $(foreach partition,cck_bank cck_ingress,\
-    $(FLOW_BUILD)/$(partition)/$(partition).lef $(FLOW_BUILD)/$(partition)/$(partition)_SS.lib)
+    $(FLOW_BUILD)/$(partition)/$(partition).lef $(FLOW_BUILD)/$(partition)/$(partition)_SS.lib \
+    $(FLOW_BUILD)/$(partition)/$(partition)_SS_clock.txt)
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(foreach partition,cck_bank cck_ingress,$(eval $(call flow_views,$(partition))))

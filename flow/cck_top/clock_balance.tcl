@@ -20,18 +20,19 @@
 #     on); the pins lie along the vertical channel above the port, so this
 #     path is a single trunk wire and two buffers;
 #   - each group's effective latency is measured at SS (for a partition, the
-#     arrival at its clock pin plus the insertion delay that its routed clock
-#     report gives), and delay buffers ahead of the early groups' buffers
-#     bring them to the latest.
+#     arrival at its clock pin plus the insertion delay that its hand-off
+#     view session measured from that pin), and delay buffers ahead of the
+#     early groups' buffers bring them to the latest.
 
 set clock_group_head  BUFx12_ASAP7_75t_R
 set clock_trunk_cell  BUFx12_ASAP7_75t_R
 
-# Insertion delay of a routed partition at a corner, from its final clock
-# report ("SS   insertion_ps   456.3")
+# Insertion delay of a routed partition at a corner, as its hand-off view
+# session measured it with no driver on the clock pin ("SS insertion_ps
+# 350.2" in build/flow/PARTITION/PARTITION_SS_clock.txt; flow/lib/views.tcl)
 proc partition_insertion {partition corner} {
-    set file $::env(BUILD_DIR)/$partition/final_clock.rpt
-    if {![file readable $file]} { utl::error FLW 50 "No clock report $file for $partition." }
+    set file $::env(BUILD_DIR)/$partition/${partition}_${corner}_clock.txt
+    if {![file readable $file]} { utl::error FLW 50 "No clock insertion file $file for $partition." }
     set channel [open $file]
     set text [read $channel]
     close $channel

@@ -21,11 +21,23 @@ proc top_grid {} {
     set bank_line [expr {$::bank_x + $::bank_width / 2.0}]
     set m9_offset [expr {fmod($bank_line + 1.25 - $core_x, 5.0)}]
 
+    # M5 and M6 straps in step with the ingress's own (offsets 0.3 and 0.513
+    # um from its core, whose corner lies as far inside the ingress as the
+    # top's core inside the die). The top's pins facing the ingress's, the
+    # events on M6 across the west margin and the scan inputs on M5 across
+    # the south margin, then find the tracks that the ingress left free of
+    # its straps free of the top's too: with the grid's own offsets the top's
+    # straps fell 1.368 um (M6) and 3.888 um (M5) off the ingress's, and
+    # make pin-assignment found 336 event inputs and one scan input off
+    # their partner's track (clean-4b3d09e).
+    set m5_offset [expr {fmod($::ingress_x + 0.3, 5.4)}]
+    set m6_offset [expr {fmod($::ingress_y + 0.513, 5.4)}]
+
     define_pdn_grid -name core -voltage_domains CORE -pins M9
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $m6_offset
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0
     add_pdn_stripe -grid core -layer M8 -width 1.5   -spacing 1.0   -pitch 5.0  -offset 2.0
     add_pdn_stripe -grid core -layer M9 -width 1.5   -spacing 1.0   -pitch 5.0  -offset $m9_offset

@@ -75,3 +75,19 @@ if {$corner eq "SS"} {
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib.part
 file rename -force $view_dir/${design}_$corner.lib.part $view_dir/${design}_$corner.lib
+
+# Insertion delay of the routed partition as the top sees it: the mean
+# arrival at its register clock pins, counted from its clock pin with no
+# driver on it. The partition's own clock report counts from the SDC's
+# driving cell on the port (a BUFx4f), whose delay the top's balance then
+# counted a second time on top of its own buffer at the pin: in flat timing
+# of clean-4b3d09e the banks' registers sat 34 to 37 ps after their clock
+# pins' arrival less than that report gives at SS, and the balance had
+# placed the top's registers 23 to 38 ps after the banks'.
+if {$stage eq "final"} {
+    set clock_file $view_dir/${design}_${corner}_clock.txt
+    set channel [open $clock_file.part w]
+    puts $channel [format "%-4s insertion_ps %7.1f" $corner [mean_clock_arrival clk $corner]]
+    close $channel
+    file rename -force $clock_file.part $clock_file
+}
