@@ -186,12 +186,18 @@ or any other input.
    bank       scan_out                     4 fF
    =========  ===========================  ========================================
 
-One group misses by design of the floorplan: the scan hop from the
-ingress's chain ends to bank 3 runs along the south margin through up to
-four repeaters and uses 859.7 ps of a bank's 800 ps scan_in budget, while
-the bank meets setup inside its own scan_in budget of at most 819 ps. The
-path meets setup by 27.9 ps in flat timing. The boundary paths are listed
-in flat_timing_SS.rpt and flat_timing_FF.rpt in the hand-off folder.
+In flat timing of the levels at 5ce24cb (cont-5ce24cb, runs/twelfth-pass.rst,
+section 5) every boundary path meets its budget at FF, and three paths
+use more than theirs at SS: bank 3's store verdicts (vd_*, 291.2 of 245
+ps), whose capture registers stand north of the bank towards the
+out_verdict register; the scan hop from the ingress's chain ends to bank
+3 (825.8 of 800 ps), which runs 95 to 150 um along the south margin and
+which no budget can give both levels, since the bank meets setup inside a
+scan_in budget of at most 819 ps (specification, section 15.2); and one
+ingress-to-bank-2 path, 3.7 and 2.4 ps over the ingress's bk_* and the
+bank's in_* budget. Each still meets setup (by 42.8 ps and more). The
+boundary paths are listed in flat_timing_SS.rpt and flat_timing_FF.rpt in
+the hand-off folder.
 
 4 Clock
 =======
@@ -199,31 +205,36 @@ in flat_timing_SS.rpt and flat_timing_FF.rpt in the hand-off folder.
 Each partition builds its own tree from its clock pin. The top drives each
 partition's pin by a short trunk of its own from the clock port and balances
 its own registers, by delay buffers at SS, to each partition's pin arrival
-plus the insertion that the partition's routed clock report gives
-(specification, section 14.1). The two tables below hold every clock figure
+plus the partition's insertion measured from its clock pin with no driver
+on it, which the partition's hand-off view session writes beside each
+corner's view (specification, section 14.1). The partition's own clock
+report counts from its SDC's driving cell and reads 13 to 41 ps more. The two tables below hold every clock figure
 of these notes, so that they can be brought up to date in one place.
 Insertion is the mean clock arrival at a level's registers, measured from
-its own clock pin. The tables give the trees of clean-4b3d09e
-(runs/release-1.1.rst): the levels of release 1.1, built by one run of
-make signoff from an empty build folder with both ECO rounds, and signed
-off except for the top's die area. Its clock reports are the same to the
-byte as those of cont-62e30f1 (runs/eleventh-pass.rst), which these
-tables gave before. Earlier trees (route-2feb604, which the release kept,
-and the sixth pass's) are in those runs' records.
+its own clock pin. The tables give the partitions of clean-4b3d09e
+(runs/release-1.1.rst), built by one run of make signoff from an empty
+build folder, and the top built again on them at 5ce24cb with the
+balance above, by make signoff continued at that commit (cont-5ce24cb,
+runs/twelfth-pass.rst, section 5). The insertion from the pin was
+written by the partitions' hand-off view sessions from clean-4b3d09e's
+routed partitions (p12-views, the same run's section 1). Earlier trees
+are in earlier runs' records.
 
 .. table:: Clock arrival and insertion (ps)
 
    ==========================================  ===========  ======  ===========  ======================================
    Figure                                      SS           TT      FF           Run
    ==========================================  ===========  ======  ===========  ======================================
-   bank insertion, allowed for by the top      385.7        280.4   222.2        clean-4b3d09e (final_clock.rpt)
-   ingress insertion, allowed for by the top   324.0        239.5   193.9        clean-4b3d09e (final_clock.rpt)
-   top insertion at its own registers          544.2        400.0   318.5        clean-4b3d09e (final_clock.rpt)
-   arrival at the u_bank0 to u_bank3 clk pins  169.9-187.9  --      --           clean-4b3d09e (latest of the corners)
-   arrival at the u_ingress clk pin            237.3        --      --           clean-4b3d09e (latest of the corners)
-   flat mean arrival, top registers            543.4        --      318.3        clean-4b3d09e (flat timing)
-   flat mean arrival, bank registers           505.3-520.7  --      294.5-313.4  clean-4b3d09e (flat timing)
-   flat mean arrival, ingress registers        510.2        --      302.4        clean-4b3d09e (flat timing)
+   bank insertion from its pin, no driver      344.8        258.1   208.5        p12-views (cck_bank_CORNER_clock.txt)
+   bank insertion, its own report              385.7        280.4   222.2        clean-4b3d09e (final_clock.rpt)
+   ingress insertion from its pin, no driver   286.7        220.5   182.3        p12-views
+   ingress insertion, its own report           324.0        239.5   193.9        clean-4b3d09e (final_clock.rpt)
+   top insertion at its own registers          533.3        394.4   315.9        cont-5ce24cb (final_clock.rpt)
+   arrival at the u_bank0 to u_bank3 clk pins  202.6-218.5  --      --           cont-5ce24cb (latest of the corners)
+   arrival at the u_ingress clk pin            278.6        --      --           cont-5ce24cb (latest of the corners)
+   flat mean arrival, top registers            532.6        --      315.6        cont-5ce24cb (flat timing)
+   flat mean arrival, bank registers           534.6-549.2  --      314.6-320.8  cont-5ce24cb (flat timing)
+   flat mean arrival, ingress registers        549.3        --      320.9        cont-5ce24cb (flat timing)
    ==========================================  ===========  ======  ===========  ======================================
 
 Skew and clock slew are given in the table below, with their limits.
@@ -233,14 +244,14 @@ Skew and clock slew are given in the table below, with their limits.
    =========================================  ==================  =====  ============================
    Figure                                     Value               Limit  Run
    =========================================  ==================  =====  ============================
-   skew across the hierarchy, SS / FF         97.2 / 59.1         100    clean-4b3d09e (flat timing)
+   skew across the hierarchy, SS / FF         97.2 / 56.3         100    cont-5ce24cb (flat timing)
    skew within the bank                       74.6                --     clean-4b3d09e (clock_skew)
    skew within the ingress                    106.2               --     clean-4b3d09e (clock_skew)
-   skew within the top's own registers        89.0                --     clean-4b3d09e (clock_skew)
+   skew within the top's own registers        79.7                --     cont-5ce24cb (clock_skew)
    port register skew, bank, SS / TT / FF     33.1 / 20.0 / 17.8  50     clean-4b3d09e
    port register skew, ingress, SS / TT / FF  32.9 / 23.2 / 18.5  50     clean-4b3d09e
-   port register skew, top, SS / TT / FF      18.7 / 16.5 / 15.1  50     clean-4b3d09e
-   clock slew at TT, bank / ingress / top     48.7 / 30.4 / 38.6  60     clean-4b3d09e
+   port register skew, top, SS / TT / FF      13.1 / 10.2 / 8.5   50     cont-5ce24cb
+   clock slew at TT, bank / ingress / top     48.7 / 30.4 / 39.4  60     clean-4b3d09e; top cont-5ce24cb
    =========================================  ==================  =====  ============================
 
 The skew within a partition is the sign-off command's clock_skew, which
@@ -249,7 +260,7 @@ the specification's limit of 100 ps is on the spread across the
 hierarchy, which flat timing measures over every register.
 
 The checker's clock insertion seen from its clk pin is therefore about
-505 to 545 ps at SS and 295 to 320 ps at FF (clean-4b3d09e). The chip's clock
+530 to 550 ps at SS and 315 to 321 ps at FF (cont-5ce24cb). The chip's clock
 tree must deliver clk to the south pin with that insertion allowed for on
 the paths between the checker and the home slices and the trace buffer,
 whose budgets (section 3.1) count from the top registers' mean arrival.
@@ -502,7 +513,14 @@ had set the flat spread). Continued on the same clone (cont-62e30f1), the
 ingress is SIGNOFF PASS at +5.1 ps of setup and +5.0 ps of hold, the bank
 SIGNOFF PASS, and the top SIGNOFF OPEN on its die area alone, at +11.4
 and +8.5 ps; flat timing reads +5.7 and +5.0 ps with a skew of 97.2 ps at
-SS, and four port groups over their budgets (signoff/pending).
+SS, and four port groups over their budgets (signoff/pending). The
+twelfth pass (runs/twelfth-pass.rst) rebuilt the top on release 1.1's
+partitions with the balance of section 4, a hold repair against the
+banks' output budget and its straps in step with the ingress's; continued
+at 5ce24cb (cont-5ce24cb) the partitions are SIGNOFF PASS again and the
+top reads +16.1 ps setup and +7.8 ps hold; flat timing meets every budget
+at FF and misses three paths at SS (section 3), and the pin line-up fails
+on the ingress-to-bank pairs alone.
 
 .. table:: Open items
 
@@ -533,10 +551,11 @@ SS, and four port groups over their budgets (signoff/pending).
               closed since: +5.7 ps, hold +5.0 ps, skew 97.2 ps)              flat-6b;
                                                                               closed: cont-62e30f1
    checker    port groups over their budgets: most groups at the release,     release-68b9abc;
-              against the first budgets; now four against the budgets of      cont-62e30f1
-              the specification, section 15.2 (the ingress's ig_* and bank
-              3's scan_in on the hop from the ingress at SS, banks 2 and 3's
-              vd_* at FF)
-   checker    pins facing each other across the top's margins and channels    release-68b9abc
-              are not all on one track (1,358 of 2,116 pairs off)
+              against the first budgets; four at release 1.1 (the ingress's   clean-4b3d09e;
+              ig_* and bank 3's scan_in at SS, banks 2 and 3's vd_* at FF);   cont-5ce24cb
+              now none at FF and three paths at SS (bank 3's vd_* and
+              scan_in, one ingress-to-bank-2 path by 3 ps)
+   checker    pins facing each other across the top's margins and channels    release-68b9abc;
+              are not all on one track (1,358 of 2,116 pairs off; now the     cont-5ce24cb
+              ingress-to-bank pairs alone, 1,021 of 1,260)
    =========  ==============================================================  =======================

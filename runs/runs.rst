@@ -148,7 +148,37 @@ views are estimates.
    clean-4b3d09e    cck_top      ECO 2       +11.4     0.0       +8.5   0         0        n/a
    clean-4b3d09e    cck_top      sign-off    +11.4     0.0       +8.5   n/a       n/a      n/a
    clean-4b3d09e    flat         sign-off    +5.7      0.0       +5.0   n/a       n/a      n/a
+   p12-region       cck_top      global rt.  n/a       n/a       n/a    29        n/a      n/a
+   p12-region-b     cck_top      global rt.  n/a       n/a       n/a    45        n/a      n/a
+   p12-channel      cck_top      placement   n/a       n/a       n/a    n/a       n/a      n/a
+   p12-verdicts     cck_top      clock tree  n/a       n/a       n/a    n/a       n/a      n/a
+   p12-top          cck_top      route       -62.4     -62.4     +0.8   0         n/a      n/a
+   p12-top          cck_top      ECO 1       +16.1     0.0       +7.8   0         0        n/a
+   p12-top-grid0    cck_top      ECO 1       +24.4     0.0       +3.3   0         n/a      n/a
+   cont-5ce24cb     cck_top      sign-off    +16.1     0.0       +7.8   n/a       0        82.8%
+   cont-5ce24cb     flat         sign-off    +5.7      0.0       +5.0   n/a       n/a      n/a
+   signoff-top-5ce  cck_top      sign-off    +16.1     0.0       +7.8   n/a       0        82.8%
    ===============  ===========  ==========  ========  ========  =====  ========  =======  ===========
+
+The twelfth pass's runs (twelfth-pass.rst), all of the top on
+clean-4b3d09e's partitions, each started by make in a scratch clone:
+p12-region (8 threads) put the configuration registers that feed the
+ingress in a region at its pins and the middle channel's west end, and
+was stopped in its ECO stage after its global route overflowed there;
+p12-region-b (6 threads) did the same with the new partition insertion
+and stopped in its route stage's repair (RSZ-0060); p12-channel (4
+threads, two runs) held them in the vertical channel only, and global
+placement diverged; p12-verdicts (8 and 6 threads, three runs) held the
+vd_* capture registers beside their banks, and its clock stage's hold
+buffers did not fit (DPL-0036) or its global route did not converge.
+p12-top (6 threads) is the top kept, and p12-top-grid0 (6 threads) the
+same with the grid's own strap offsets, stopped after its first ECO
+round. cont-5ce24cb is make signoff continued on p12-top's clone at
+5ce24cb (the partitions' rows are clean-4b3d09e's, re-signed with the
+same figures). The first detailed route's WNS is the route stage's; the
+utilization is the sign-off command's. signoff-top-5ce
+(signoff-top-5ce24cb in the records) is the top's sign-off run again in
+that clone once its figures were recorded.
 
 The release 1.1 runs (release-1.1.rst): clean-4b3d09e is make signoff
 from an empty build folder in a fresh clone of 4b3d09e, which built every
@@ -300,3 +330,4 @@ from partitions without clock trees (section 3 of the placement record).
 * the ECO stage's stopped routes, make signoff from clean checkouts of d4672c3 and on at 2d3505b: tenth-pass.rst
 * the ECO stage's second round on the extracted wires, the ingress's late clock leaves, make signoff on at 62e30f1: eleventh-pass.rst
 * make signoff from an empty build folder at 4b3d09e and release 1.1: release-1.1.rst
+* the top's clock balance on the partitions' insertion from the pin, budget repairs, straps in step with the ingress, make signoff on at 5ce24cb: twelfth-pass.rst

@@ -38,15 +38,15 @@ cck_top,bench_events_per_kcycle,8000
 cck_top,bench_latency_cycles,13
 cck_top,bench_traffic_end_ns,3084
 cck_top,bench_traffic_start_ns,84
-cck_top,cell_area_um2,1534.81
+cck_top,cell_area_um2,1566.64
 cck_top,core_area_um2,69988.5
 cck_top,die_area_um2,70905.8
 cck_top,excepted_endpoints,0
 cck_top,exceptions,2
-cck_top,hold_slack_ns,0.008472
+cck_top,hold_slack_ns,0.007837
 cck_top,period_ns,1
-cck_top,power_mw,152.095
-cck_top,setup_slack_ns,0.01138
+cck_top,power_mw,152.153
+cck_top,setup_slack_ns,0.01606
 cck_top,synth_cells,4917
 cck_top,timed_endpoints,13252
-cck_top,wire_length_um,174010
+cck_top,wire_length_um,178134
