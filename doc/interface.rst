@@ -118,12 +118,15 @@ register is ignored.
    =======  ============  ======  ==========================================================
    0x00     CTRL          RW      bit 0 enable (reset 1); bit 1 clear, acts when written
                                   with 1 and reads 0; other bits read 0
-   0x01     WINDOW        RW      bits 24:0 window base, line[33:9] (reset 0)
+   0x01     WINDOW        RW      bits 24:0 window base, line[33:9] (reset 0); other
+                                  bits are ignored and read 0
    0x03     TRACE_STATUS  RO      the trace status word (section 3.3)
    0x04     ERROR_LOW     RO      held first-error record bits 63:0
-   0x05     ERROR_HIGH    RO      bit 63 a record is held; bits 59:0 record bits 123:64
+   0x05     ERROR_HIGH    RO      bit 63 a record is held; bits 62:60 read 0; bits 59:0
+                                  record bits 123:64
    0x10     TRACE_DATA    RO      wdata bits 9:8 slice, bits 7:0 entry: the trace entry
-                                  while frozen, else the trace status word
+                                  while frozen, else the trace status word; other
+                                  argument bits are ignored
    =======  ============  ======  ==========================================================
 
 A CTRL write with bit 1 set also writes bit 0, so a clear keeps checking

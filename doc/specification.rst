@@ -132,9 +132,10 @@ below BANK_LINES. The tracked window is therefore 4 x BANK_LINES lines of
    7      WRITER      yes     store whose word's writer is not its agent
    8      SEQUENCE    yes     store not newer than its writer's newest
    9      STALE       yes     load returns a value older than one its agent
-                              has observed
+                              has observed, within the limits of section 8
    10     UNWRITTEN   yes     load returns a value that the line never held
-                              from that writer
+                              from that writer, within the limits of
+                              section 8
    =====  ==========  ======  ================================================
 
 Codes 11 to 15 are never produced. A verdict is an error when its code is 4
@@ -234,8 +235,10 @@ legal type whose word's writer w equals its agent, of sequence s:
 Stores of one writer on several slices in one cycle are each judged against
 the diagonal of earlier cycles, not against each other. The newest accepted
 one sets the diagonal, where s' is newer than s when (s' - s) mod 2^14 lies in
-1 to 2^13 - 1, and equal sequences go to the lower slot. The diagonal of cycle t, diag_t, is the diagonal after
-the stores of cycle t.
+1 to 2^13 - 1, and equal sequences go to the lower slot. Where the first
+stores of a writer after reset leave no newest one (two 2^13 apart, or three
+in a cycle), the lowest slot's sets the diagonal. The diagonal of cycle t,
+diag_t, is the diagonal after the stores of cycle t.
 
 Loads write only entries off the diagonal. An enabled data load with good CRC
 and a legal type, by agent a, returning a word of writer w and sequence s,
@@ -396,9 +399,21 @@ below are outside what it can judge, and their verdicts are as stated.
          the same modulo arithmetic, and the marks it gives are not
          specified.
    L3    A line that receives 2^14 or more stores while one writer's field
-         stays valid cannot occur (section 6.2, step 4).
+         stays valid cannot occur (section 6.2, step 4). Step 4 clears a
+         field 2^13 + 1 to 2^14 stores to the line after it was written, and
+         a load of its word then gets UNWRITTEN.
    L4    Stores of one writer on several slices in one cycle are not
          compared with each other (section 5.3).
+   L5    A bank holds each line's state by its index alone. After WINDOW
+         moves without a reset, a load of a word stored before the move gets
+         a verdict that is not specified.
+   L6    The checker knows only the events that it judged since reset with
+         checking enabled. A word stored before the reset or while checking
+         was disabled is judged as one the line never held. A writer's store
+         is judged against the newest of its stores that the checker
+         accepted (section 5.3), so after 2^13 - 1 to 2^14 - 1 unseen stores,
+         counted modulo 2^14, its stores get SEQUENCE until their sequences
+         lie 1 to 2^13 - 1 ahead of that one again.
    ====  ======================================================================
 
 9 Configuration
@@ -435,12 +450,13 @@ clear, so each trace continues from where it stopped.
 
 The trace RAMs are never cleared, so a read of an entry that was not written
 since power-up returns the RAM's power-up contents. A config read of
-TRACE_DATA names the slice in write data bits 9 to 8 and the
-entry in bits 7 to 0. It returns the entry when the trace is frozen for the
-stores that enter in the packet's own cycle, and the trace status word
-otherwise. TRACE_STATUS always returns the status word. The status word
-holds the frozen bit and the four write pointers as they stand after every
-store that entered before the packet's cycle.
+TRACE_DATA names the slice in write data bits 9 to 8 and the entry in bits 7
+to 0. It returns the entry as every store that entered before the packet's
+cycle left it, when the trace is frozen for the stores that enter in the
+packet's own cycle, and the trace status word otherwise. TRACE_STATUS always
+returns the status word. The status word holds the frozen bit and the four
+write pointers as they stand after every store that entered before the
+packet's cycle.
 
 11 Error record
 ===============
