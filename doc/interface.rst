@@ -159,7 +159,7 @@ the newest entry is one below it, modulo 256.
 ---------------
 
 The ingress has the top's west ports with the same names, and the ports
-below. Each bk_ bus is packed by bank, bank b in the low bits first, and goes
+below. Each ``bk_`` bus is packed by bank, bank b in the low bits first, and goes
 to u_bank<b>. All outputs leave flops, and all inputs enter flops.
 
 .. table:: Ingress ports besides the west ports
@@ -203,7 +203,7 @@ to u_bank<b>. All outputs leave flops, and all inputs enter flops.
    ig_freeze        1      in    a first error is held
    ===============  =====  ====  =========================================================
 
-The bk_ and tp_ outputs of an event sampled at the west pins at edge n change
+The ``bk_`` and ``tp_`` outputs of an event sampled at the west pins at edge n change
 just after edge n + 4.
 
 4.2 cck_bank
@@ -242,7 +242,7 @@ after the ingress's output flops, and outputs go to the top.
    vd_ld_seq       14     out   sequence of the returned word
    ==============  =====  ====  ==========================================================
 
-The vd_ outputs of an event sampled at the west pins at edge n change just
+The ``vd_`` outputs of an event sampled at the west pins at edge n change just
 after edge n + 10.
 
 5 Collisions

@@ -58,18 +58,18 @@ layer for the ECO's global route. Its 636 nets routed with no violation in
 
 .. table:: Ingress ECO runs (flow figures at SS after extraction)
 
-   ==========================  ============  ============  ============  ============
-   Figure                      route-2feb604 first run     second run    eco-1ba798b
-   ==========================  ============  ============  ============  ============
-   Edits                       none          repair flow   keep wires    keep wires
-   Layer capacity              n/a           adjusted      adjusted      full
-   Cells new or changed        n/a           330           202           202
-   Nets routed again           n/a           889           not recorded  636
-   Setup WNS (ps)              -68.1         -222.4        -198.3        -58.1
-   Pins over the slew limit    19            120           13            0
-   Hold WNS, worst corner      +6.1          +8.7          +9.5          +9.5
-   scan_out ports unbuffered   8             0             0             0
-   ==========================  ============  ============  ============  ============
+   ==========================  =============  ============  ============  ============
+   Figure                      route-2feb604  first run     second run    eco-1ba798b
+   ==========================  =============  ============  ============  ============
+   Edits                       none           repair flow   keep wires    keep wires
+   Layer capacity              n/a            adjusted      adjusted      full
+   Cells new or changed        n/a            330           202           202
+   Nets routed again           n/a            889           not recorded  636
+   Setup WNS (ps)              -68.1          -222.4        -198.3        -58.1
+   Pins over the slew limit    19             120           13            0
+   Hold WNS, worst corner      +6.1           +8.7          +9.5          +9.5
+   scan_out ports unbuffered   8              0             0             0
+   ==========================  =============  ============  ============  ============
 
 A fourth run with the port buffers and hold repair alone was started beside
 the third and was stopped by the kernel for lack of memory (20 GB each), so
